@@ -186,7 +186,7 @@ package tmap_pkg;
       4'd4:    kmod = 17'd20724;
       4'd6:    kmod = 17'd10112;
       4'd8:    kmod = 17'd5026;
-      4'd10:   kmod = 17'd2509;
+      4'd10:   kmod = 17'd2510;
       default: kmod = 17'd1254;
     endcase
   endfunction

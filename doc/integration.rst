@@ -1,0 +1,123 @@
+.. =============================================================================
+.. integration.rst : notes for placing tmap in the chip
+.. =============================================================================
+
+=========================
+tmap integration notes
+=========================
+
+1 Block
+=======
+
+``tmap`` is delivered as one hard block with its GDS, LEF, Liberty timing
+model, netlist, SPEF and SDC, for the base and the ECO revision. It sits
+between the encoders (west) and the spatial mapper (east) of the 6 GHz radio.
+The outline and the regions are derived in section 13 of the specification.
+Timing figures that rest on the SRAM model are estimates, because that model
+has a typical view only and no power.
+
+2 Clocks
+========
+
+core_clk and cfg_clk come from one divider, and cfg_clk is core_clk divided
+by two with its rising edges aligned to those of core_clk. The two clocks are
+synchronous, and the block times the paths between them as single-cycle paths
+at the core_clk period. The chip must therefore deliver both clocks from the
+divider with matched latency, so that the clock tree inside the block sees
+the same skew at its crossing registers as its own timing model assumes.
+The block assumes at most 10 ps between the arrival of the two clocks at its
+pins.
+
+A port is timed against the clock of its own domain. The AXI4-Lite port is
+timed against cfg_clk, so the chip's register bus driving it must run on
+cfg_clk or on the same phase of the divided clock, never on core_clk. Every
+other functional port is timed against core_clk. In scan shift both clocks
+run at 100 MHz.
+
+3 Resets
+========
+
+core_rst_n and cfg_rst_n are active low and asynchronous at the pins. Each
+passes a two-flop synchronizer inside the block, so the chip needs no reset
+synchronizer of its own. The paths from the reset pins to the first
+synchronizer flops are false paths, because the pins are asynchronous by
+design. The minimum low times and the behaviour of each reset alone are given
+in section 2.2 of the specification.
+
+The spatial mapper must discard a symbol that a core reset cuts off, because
+it ends without m_axis_tlast. After a core reset the encoder may go on
+sending. The block discards beats until the first beat of a symbol. Software
+reads STATUS[1] to see the core reset and commits the table again after it.
+
+4 Port budgets
+==============
+
+The budgets below are the external delays at the functional corner, as a
+share of the port's clock period. Every input is driven by a
+BUFx4_ASAP7_75t_R cell and every output drives 5 fF.
+
+=======================================  ========  ===========  ============  =====
+Ports                                    Clock     Input delay  Output delay  Edge
+=======================================  ========  ===========  ============  =====
+s_axis_tdata, tuser, tlast, tvalid       core_clk  240 ps       .             west
+s_axis_tready                            core_clk  .            240 ps        west
+sym_strobe                               core_clk  270 ps       .             west
+m_axis_tdata, tuser, tlast, tvalid       core_clk  .            340 ps        east
+m_axis_tready                            core_clk  340 ps       .             east
+s_axil_* inputs                          cfg_clk   610 ps       .             south
+s_axil_* outputs                         cfg_clk   .            610 ps        south
+=======================================  ========  ===========  ============  =====
+
+The two ready signals have no figure in the requirements. Each takes the
+budget of its interface, s_axis_tready as an output and m_axis_tready as an
+input. Every functional input goes to a register at the pin, and every
+functional output comes from one, so the time inside the block is the period
+less the external delay and the uncertainty.
+
+5 Pins
+======
+
+Pins are on the west edge for the coded bits and the strobe, on the east edge
+below the keep-out for the tones, and on the south edge for AXI4-Lite, clocks,
+resets and scan. The north edge has no pins. The counts and layers are given
+in section 13.3 of the specification.
+
+6 Power
+=======
+
+The block's supply pins are its M9 straps, VDD and VSS. M8 and M9 carry the
+top's power, and the block routes signals on M1 to M7 only. The static IR-drop
+run of the block feeds the M9 straps at the bump positions that the block
+assumes (section 13.5 of the specification). The chip must place its bumps
+over the block at those positions, or run the block's IR-drop analysis again
+with its own. The block takes the whole 2% limit of each rail from its bumps
+to its cells. The drop of the bumps, the package and the chip's own grid above
+M9 must be budgeted by the chip.
+
+7 Scan
+======
+
+The block has 16 scan chains. Chains 0 to 13 hold core_clk flops and chains
+14 and 15 cfg_clk flops. scan_in[i] and scan_out[i] belong to chain i. scan_en
+selects shift and is also the test enable of every clock gate. In shift both
+clocks run at 100 MHz. The scan ports are on the south edge and are timed in
+shift mode only, with 2 ns of the 10 ns period outside the block on each
+side. scan_en is held at 0 in functional mode.
+
+8 Keep-out
+==========
+
+The 40 x 40 um area at the north-east corner of the block holds the chip's
+process and voltage monitor. The block places no cells there and routes
+nothing on M1 to M4 over it, rails included. The block's M5 to M7 signals and
+its M8 and M9 mesh may cross it. The chip reaches the monitor's pins on M1 to
+M4 through the north or east edge of that area.
+
+9 Revisions
+===========
+
+In the base revision a lane read always wins a bank over a waiting write, and
+the encoder must pause at symbol boundaries so that the waiting writes drain
+before the next strobe. The ECO revision forces waiting writes through after
+three refused cycles and needs no pause. Both revisions have the same pins,
+macros, power grid and clock tree.
