@@ -1,0 +1,160 @@
+.. =============================================================================
+.. protocol_model.rst : Murphi models of ownership and bank grant
+.. =============================================================================
+
+==========================
+tmap protocol model checks
+==========================
+
+1 Models
+========
+
+Two Murphi models check the buffer and table ownership protocol and the bank
+grant cycle. They were written before ``tmap_symbol_ctrl`` and ``tmap_table``,
+and the RTL follows them. Both are checked exhaustively by Rumur at the
+smallest size at which requests collide. ``make model`` builds and runs every
+variant, allows each run five minutes, and fails on any error or on a missing
+expected counterexample. It is not part of CI.
+
+The table below gives the size and result of each run on this machine with
+four threads.
+
+=========================  ===========================  ==============  =======  ============================
+Run                        Switches                     States          Time     Result
+=========================  ===========================  ==============  =======  ============================
+ownership                  none                         12,661,632      85 s     no error
+grant_base                 ECO off                      2,268           < 1 s    no error
+grant_eco                  ECO on, write bound on       3,300           < 1 s    no error
+grant_base_starve          ECO off, write bound on      stops at error  < 1 s    counterexample, expected
+grant_eco_unregistered     ECO on, force from wr_req    stops at error  < 1 s    counterexample, expected
+=========================  ===========================  ==============  =======  ============================
+
+1.1 Ownership model
+-------------------
+
+The ownership model (``model/ownership.m``) holds the messages between
+software, the parser, symbol control, the table and the walker: commit and
+its acknowledge, symbol open (the parser asks for a parity), load request and
+load done, go with its drop flag, word written, close (last word written),
+strobe, read go with its zero flag, read done (parity released), a core reset
+and a cfg reset. Each channel holds one message, and a message that its
+receiver does not expect in its state is an error. The model has two
+parities of two words each, symbol numbers modulo 4, an encoder that may lag
+the strobes by up to two symbols, one core reset, and any number of commits
+and cfg resets. Memory words keep their old contents across releases and
+resets, so a stale word is visible to the checks.
+
+The following properties are checked.
+
+* Ownership: the parser writes only a parity that symbol control has given
+  it, under that symbol's number, and the lanes read only a parity in the
+  read state. The parser and the lanes never hold the same parity.
+* Data: every word that the lanes read carries the number of the input
+  symbol that belongs to the strobe being served. A parity in the read state
+  holds that symbol in every word.
+* Order: the parser opens symbols in encoder order, and the discard count
+  equals the number of symbols that the lanes are ahead of the parser.
+* Table: the table loads only a reserved copy, every symbol starts with the
+  newest committed table, and the newest table is in the copy that the
+  pointer names.
+* Deadlock and progress: Rumur's deadlock check, and two liveness
+  properties stating that from every reachable state a further data symbol
+  can be sent. A third liveness property states that a pending commit is
+  always taken.
+
+1.2 Grant model
+---------------
+
+The grant model (``model/grant.m``) steps one core_clk cycle per rule. Its
+state is the lane request registers (request, bank and pair number per lane),
+the full word waiting at each bank (``wr_req``), the hub's registered copy
+of it (``write_waiting_q``) and the shared 2-bit stall count of the ECO. In
+each cycle the walker offers up to two new pairs on any bank, or none, and a
+new full word may arrive at each bank. The arbiters and the hub's own copy of
+the grant are computed as in the specification, the window advances by its
+leading grants, and every later pair retries. Two banks and two lanes are
+modelled.
+
+The following properties are checked.
+
+* A bank is never granted to two lanes, or to a lane and a write.
+* The hub never takes a read that its bank did not grant.
+* Pairs leave in order, with no loss or duplicate, and the window always
+  holds consecutive pairs with the oldest at lane 0.
+* The oldest pair never waits more than four cycles.
+* With the write bound switched on, no full word is refused its bank in more
+  than four cycles.
+
+2 Results and decisions
+=======================
+
+The models led to the decisions below. Each is implemented in the RTL and
+stated in the specification.
+
+1. Every symbol takes its parity and loads its table copy, a dropped one
+   too, so that the parser can find the end of a dropped symbol's input.
+   Such a parity is released at ``wr_close`` without being marked written.
+2. Events of one cycle in symbol control are applied in a fixed order:
+   release, strobe, close, parity reservation, load done. A symbol closed in
+   the cycle of its strobe is therefore late, and a reservation in the cycle
+   of an underrun already counts that underrun.
+3. An underrun can consume a symbol while its table is loading. The load
+   completes, ``wr_drop`` is set with ``wr_go``, and the parity is released
+   at the close.
+4. A dropped strobe consumes its symbol in the cycle in which the held
+   strobe starts, so that symbols are consumed in strobe order. A written
+   symbol is released unread, a symbol being written is marked consumed, and
+   a symbol not yet started increments the discard count. Only one dropped
+   strobe is remembered while a strobe is held.
+5. The newest table copy is named by a pointer and a flag that says whether
+   both copies are equal. Version numbers of a few bits compared for
+   equality would alias when several commits land in one parity.
+6. In the ECO's forced cycle an arbiter forces only a write that is also
+   set in the hub's registered write-waiting flags. A full word that arrived
+   in the cycle before waits for the next count. The stall count returns to
+   zero after the forced cycle, which gives the bound of four refused cycles.
+
+3 Counterexamples
+=================
+
+Each counterexample below becomes a testbench run.
+
+==========================  ================================================  =========================================
+Model run                   Counterexample                                    Testbench run
+==========================  ================================================  =========================================
+grant_base_starve           Reads on one bank continue every cycle, and the   Base revision with the encoder not
+                            full word of that bank is refused without end.    pausing: a one-stream RU read from one
+                            This is the known reason for the ECO.             bank while its words fill. WSTALL grows.
+grant_eco_unregistered      A full word arrives one cycle before the count    ECO revision: a full word arriving one
+                            reaches three. The arbiter forces it while the    cycle before a forced cycle at a bank
+                            hub, whose flag is not yet set, takes the lane    that a lane reads. Every tone must match
+                            read as granted and passes on a word never read.  the reference model.
+ownership (first version)   A strobe during a table load consumed the         Strobe between wr_open and wr_go. The
+                            symbol whose copy was loading, and the check on   zero symbol is sent, the input is
+                            the load failed.                                  discarded, and the next symbol is normal.
+grant_eco with a bound of   A full word that arrives in a forced cycle is     ECO starvation run: no full word waits
+three                       refused, the count restarts from zero, and the    more than four refused cycles.
+                            word is refused in four cycles in all.
+==========================  ================================================  =========================================
+
+Three seeded faults in the ownership model were each caught: releasing a
+parity at the underrun instead of at the close, leaving out the discard count,
+and refreshing a copy without the newest pointer. A fourth, dropping every
+strobe that arrives while busy instead of holding one, was not caught,
+because the model does not count strobes against symbols sent.
+
+4 Limits
+========
+
+The models leave out the following.
+
+* Tone data, the pilot numbering, bit counts and the mismatch flag. Tables
+  are represented only by whether a copy holds the newest commit.
+* The gathers' pipeline. Words are written one at a time, and the close
+  follows the last word.
+* Output backpressure, and the length of a symbol.
+* Saturation of the discard count and a third strobe while one is held and
+  one dropped. States past these limits are discarded by an assumption.
+* More than one core reset in a run, the ERROR register and WSTALL.
+* In the grant model, banks and lanes beyond two, SRAM data and addresses,
+  the gather's stall when its filling word is also full, and clock gating.
