@@ -1,0 +1,344 @@
+// =============================================================================
+// tmap_symbol_ctrl.sv : parity ownership, strobes and symbol counters
+// =============================================================================
+
+module tmap_symbol_ctrl (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        sym_strobe,
+
+  input  logic        wr_open,
+  output logic        wr_go,
+  output logic        wr_parity,
+  output logic        wr_drop,
+  input  logic        wr_close,
+
+  output logic        load_req,
+  output logic        load_parity,
+  input  logic        load_done,
+  input  logic        load_commit,
+  input  logic [6:0]  work_pilot_z [2],
+
+  output logic        rd_go,
+  output logic        rd_parity,
+  output logic        rd_zero,
+  output logic [2:0]  rd_symbol_n,
+  output logic [6:0]  rd_pilot_index,
+  input  logic        rd_done,
+
+  output logic        error_underrun,
+  output logic        error_dropped,
+  output logic [15:0] symbols_sent
+);
+
+  // ===========================================================================
+  // State
+  // ===========================================================================
+
+  typedef enum logic [1:0] {
+    OWNER_FREE,
+    OWNER_WRITING,
+    OWNER_WRITTEN,
+    OWNER_READING
+  } owner_t;
+
+  typedef enum logic [1:0] {
+    WRITE_IDLE,
+    WRITE_OPEN,
+    WRITE_LOAD,
+    WRITE_ACTIVE
+  } write_state_t;
+
+  localparam logic [7:0] DISCARD_MAX = 8'd255;
+
+  owner_t      owner     [2];
+  logic [1:0]  sequence_bit;
+  logic [1:0]  consumed;
+  logic [1:0]  fresh;
+  logic [1:0]  write_next;
+  logic [1:0]  read_next;
+  logic [7:0]  discard;
+  write_state_t      write_state;
+  logic        read_busy;
+  logic        read_data;
+  logic        strobe_q;
+  logic        strobe_held;
+  logic        strobe_skip;
+  logic [2:0]  next_symbol_n;
+  logic [6:0]  next_pilot;
+
+  // ===========================================================================
+  // Next state
+  // ===========================================================================
+
+  // Events of one cycle are applied in a fixed order: read done, strobe,
+  // write close, parity reservation and load done. A strobe thus sees a
+  // symbol closed in the same cycle as not yet written, and the reservation
+  // sees the discard count that includes this cycle's underrun.
+  owner_t      owner_released [2];
+  owner_t      owner_next [2];
+  logic [1:0]  sequence_d;
+  logic [1:0]  consumed_d;
+  logic [1:0]  fresh_d;
+  logic [1:0]  write_next_d;
+  logic [1:0]  read_next_d;
+  logic [7:0]  discard_d;
+  write_state_t      write_state_d;
+  logic        read_continues;
+  logic        read_busy_d;
+  logic        read_data_d;
+  logic        strobe_held_d;
+  logic        strobe_skip_d;
+  logic [2:0]  next_symbol_n_d;
+  logic [6:0]  next_pilot_d;
+
+  logic        take_held;
+  logic        take_new;
+  logic        take;
+  logic        skip;
+  logic        read_parity_next;
+  logic        skip_parity;
+  logic        read_ready;
+  logic        read_writing;
+  logic        skip_ready;
+  logic        skip_writing;
+  logic        start;
+  logic        start_zero;
+  logic [2:0]  start_symbol_n;
+  logic [6:0]  start_pilot;
+  logic [1:0]  skip_symbol;
+  logic        dropped;
+  logic        go;
+  logic        go_drop;
+  logic        reserve_parity;
+
+  function automatic logic [6:0] pilot_step(input logic [6:0] index);
+    pilot_step = (index >= 7'd126) ? 7'd0 : index + 7'd1;
+  endfunction
+
+  function automatic logic [6:0] pilot_base(input logic [6:0] offset);
+    pilot_base = (offset == 7'd127) ? 7'd0 : offset;
+  endfunction
+
+  // The symbol after the next one shares its parity with the symbol just
+  // released, so its state is taken after the release.
+  always_comb begin
+    owner_released = owner;
+    if (read_busy && rd_done && read_data) begin
+      owner_released[rd_parity] = OWNER_FREE;
+    end
+  end
+
+  assign read_continues    = read_busy && !rd_done;
+  assign take_held      = !read_continues && strobe_held;
+  assign take_new       = !read_continues && !strobe_held && strobe_q;
+  assign take           = take_held || take_new;
+  assign skip           = take_held && strobe_skip;
+
+  assign read_parity_next         = read_next[0];
+  assign read_ready     = (owner[read_parity_next] == OWNER_WRITTEN) && (sequence_bit[read_parity_next] == read_next[1]);
+  assign read_writing   = (owner[read_parity_next] == OWNER_WRITING) && (sequence_bit[read_parity_next] == read_next[1]);
+
+  assign skip_symbol    = read_next + 2'd1;
+  assign skip_parity         = skip_symbol[0];
+  assign skip_ready     = (owner_released[skip_parity] == OWNER_WRITTEN) && (sequence_bit[skip_parity] == skip_symbol[1]);
+  assign skip_writing   = (owner_released[skip_parity] == OWNER_WRITING) && (sequence_bit[skip_parity] == skip_symbol[1]);
+
+  assign start          = take;
+  assign start_zero     = !read_ready;
+  assign start_symbol_n = (read_ready && fresh[read_parity_next]) ? 3'd0 : next_symbol_n;
+  assign start_pilot    = (read_ready && fresh[read_parity_next]) ? pilot_base(work_pilot_z[read_parity_next]) : next_pilot;
+
+  assign reserve_parity = write_next[0];
+
+  always_comb begin
+    owner_next      = owner_released;
+    sequence_d      = sequence_bit;
+    consumed_d      = consumed;
+    fresh_d         = fresh;
+    write_next_d    = write_next;
+    read_next_d     = read_next;
+    discard_d       = discard;
+    write_state_d         = write_state;
+    read_busy_d    = read_continues;
+    read_data_d     = read_data;
+    strobe_held_d   = strobe_held;
+    strobe_skip_d   = strobe_skip;
+    next_symbol_n_d = next_symbol_n;
+    next_pilot_d    = next_pilot;
+    dropped         = 1'b0;
+    go              = 1'b0;
+    go_drop         = 1'b0;
+
+    // start the next symbol, or send a zero symbol and consume it
+    if (take) begin
+      if (read_ready) begin
+        owner_next[read_parity_next] = OWNER_READING;
+        fresh_d[read_parity_next]    = 1'b0;
+      end else begin
+        if (read_writing) begin
+          consumed_d[read_parity_next] = 1'b1;
+        end
+        if (discard_d != DISCARD_MAX) begin
+          discard_d = discard_d + 8'd1;
+        end
+      end
+      read_busy_d    = 1'b1;
+      read_data_d     = read_ready;
+      read_next_d     = read_next + 2'd1;
+      next_symbol_n_d = start_symbol_n + 3'd1;
+      next_pilot_d    = pilot_step(start_pilot);
+      strobe_held_d   = 1'b0;
+    end
+
+    // a dropped strobe consumes its symbol right after the held one starts
+    if (skip) begin
+      if (skip_ready) begin
+        owner_next[skip_parity] = OWNER_FREE;
+      end else begin
+        if (skip_writing) begin
+          consumed_d[skip_parity] = 1'b1;
+        end
+        if (discard_d != DISCARD_MAX) begin
+          discard_d = discard_d + 8'd1;
+        end
+      end
+      read_next_d     = read_next + 2'd2;
+      next_symbol_n_d = start_symbol_n + 3'd2;
+      next_pilot_d    = pilot_step(pilot_step(start_pilot));
+      strobe_skip_d   = 1'b0;
+    end
+
+    // strobe while busy
+    if (strobe_q && !take_new) begin
+      if (!strobe_held_d) begin
+        strobe_held_d = 1'b1;
+      end else begin
+        strobe_skip_d = 1'b1;
+        dropped       = 1'b1;
+      end
+    end
+
+    // close the symbol being written
+    if ((write_state == WRITE_ACTIVE) && wr_close) begin
+      if (consumed_d[wr_parity]) begin
+        owner_next[wr_parity] = OWNER_FREE;
+        consumed_d[wr_parity] = 1'b0;
+        if (discard_d != 8'd0) begin
+          discard_d = discard_d - 8'd1;
+        end
+      end else begin
+        owner_next[wr_parity] = OWNER_WRITTEN;
+      end
+      write_next_d = write_next + 2'd1;
+      write_state_d      = WRITE_IDLE;
+    end
+
+    // open and reserve a parity
+    if ((write_state == WRITE_IDLE) && wr_open) begin
+      write_state_d = WRITE_OPEN;
+    end
+    if ((write_state == WRITE_OPEN) && (owner_next[reserve_parity] == OWNER_FREE)) begin
+      owner_next[reserve_parity] = OWNER_WRITING;
+      sequence_d[reserve_parity] = write_next[1];
+      consumed_d[reserve_parity] = discard_d != 8'd0;
+      write_state_d                    = WRITE_LOAD;
+    end
+
+    // table loaded
+    if ((write_state == WRITE_LOAD) && load_done) begin
+      go                 = 1'b1;
+      go_drop            = consumed_d[wr_parity];
+      fresh_d[wr_parity] = load_commit;
+      write_state_d            = WRITE_ACTIVE;
+    end
+  end
+
+  // ===========================================================================
+  // Registers
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int p = 0; p < 2; p++) begin
+        owner[p] <= OWNER_FREE;
+      end
+      sequence_bit  <= '0;
+      consumed      <= '0;
+      fresh         <= '0;
+      write_next    <= '0;
+      read_next     <= '0;
+      discard       <= '0;
+      write_state         <= WRITE_IDLE;
+      read_busy     <= 1'b0;
+      read_data     <= 1'b0;
+      strobe_q      <= 1'b0;
+      strobe_held   <= 1'b0;
+      strobe_skip   <= 1'b0;
+      next_symbol_n <= '0;
+      next_pilot    <= '0;
+    end else begin
+      owner         <= owner_next;
+      sequence_bit  <= sequence_d;
+      consumed      <= consumed_d;
+      fresh         <= fresh_d;
+      write_next    <= write_next_d;
+      read_next     <= read_next_d;
+      discard       <= discard_d;
+      write_state         <= write_state_d;
+      read_busy     <= read_busy_d;
+      read_data     <= read_data_d;
+      strobe_q      <= sym_strobe;
+      strobe_held   <= strobe_held_d;
+      strobe_skip   <= strobe_skip_d;
+      next_symbol_n <= next_symbol_n_d;
+      next_pilot    <= next_pilot_d;
+    end
+  end
+
+  // ===========================================================================
+  // Outputs
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_go          <= 1'b0;
+      wr_parity      <= 1'b0;
+      wr_drop        <= 1'b0;
+      load_req       <= 1'b0;
+      load_parity    <= 1'b0;
+      rd_go          <= 1'b0;
+      rd_parity      <= 1'b0;
+      rd_zero        <= 1'b0;
+      rd_symbol_n    <= '0;
+      rd_pilot_index <= '0;
+      error_underrun <= 1'b0;
+      error_dropped  <= 1'b0;
+      symbols_sent   <= '0;
+    end else begin
+      wr_go          <= go;
+      error_underrun <= take && !read_ready;
+      error_dropped  <= dropped;
+      rd_go          <= start;
+      load_req       <= (write_state == WRITE_OPEN) && (write_state_d == WRITE_LOAD);
+      if ((write_state == WRITE_OPEN) && (write_state_d == WRITE_LOAD)) begin
+        load_parity <= reserve_parity;
+        wr_parity   <= reserve_parity;
+      end
+      if (go) begin
+        wr_drop <= go_drop;
+      end
+      if (start) begin
+        rd_parity      <= read_parity_next;
+        rd_zero        <= start_zero;
+        rd_symbol_n    <= start_symbol_n;
+        rd_pilot_index <= start_pilot;
+      end
+      if (read_busy && rd_done) begin
+        symbols_sent <= symbols_sent + 16'd1;
+      end
+    end
+  end
+
+endmodule
