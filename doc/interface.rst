@@ -227,7 +227,8 @@ either parity.
   s_axil_awready and s_axil_wready low. They are performed in the first cycle
   after the core reset. Reads and other writes go on as normal.
 * ERROR flags are set by events in the core and stay set until a 1 is written
-  to them. A flag is visible at most four cfg_clk cycles after its event.
+  to them or the core is reset. A cfg reset alone keeps them. A flag is
+  visible at most four cfg_clk cycles after its event.
 * Table flags (ERROR[0], [1], [2] and [6]) are set when a commit is loaded.
   Their entries are invalid in the working copies.
 

@@ -93,17 +93,18 @@ low. A port may accept a transfer in that cycle.
 
 A core reset alone clears the parser, gathers, arbiters, walker, lanes,
 packer, symbol control (parity states, discard count, held strobe, symbol and
-pilot counters), WSTALL, the symbol count of STATUS and both working table
-copies, whose entries all become invalid. It does not touch the shadow, PILOT,
-ERROR or a pending commit. A commit that was pending when the core reset
+pilot counters), WSTALL, the symbol count of STATUS, the ERROR flags (they are
+kept in the core, where their events happen) and both working table copies,
+whose entries all become invalid. It does not touch the shadow, PILOT or a
+pending commit. A commit that was pending when the core reset
 began stays pending and is loaded by the first symbol after it. Software must
 commit again after a core reset if no commit was pending, because the
 working copies are empty. After the reset the parser discards beats until
 one has s_axis_tuser[4] set, and the output starts again at tone 0 of the
 next symbol.
 
-A cfg reset alone clears the AXI4-Lite slave, the shadow table, PILOT, ERROR
-and a pending commit. The working copies and the traffic are not affected, so
+A cfg reset alone clears the AXI4-Lite slave, the shadow table, PILOT and a
+pending commit. ERROR keeps its flags. The working copies and the traffic are not affected, so
 symbols go on with the newest working copy (section 12).
 
 No port accepts a transfer while the logic behind it is in reset. Port
@@ -617,10 +618,12 @@ the macros. Each pair has two macro columns facing a 20 um channel, so it is
 Region             Size                 Contents
 =================  ===================  ===================================================
 West strip         27 x 258.4 um        s_axis pins, input registers, parser, write bus root
-Column pair W      86.5 x 252 um        banks 0 to 5, their gathers and arbiters
-Column pair M      86.5 x 252 um        banks 6 to 9 in the south and north tiers,
+Column pair W      86.5 x 252 um        streams 2, 4 and 6 (both halves), their gathers
+                                        and arbiters
+Column pair M      86.5 x 252 um        streams 0 and 1 in the south and north tiers,
                                         hub in the middle tier
-Column pair E      86.5 x 252 um        banks 10 to 15, their gathers and arbiters
+Column pair E      86.5 x 252 um        streams 3, 5 and 7 (both halves), their gathers
+                                        and arbiters
 East strip         40 x 218.4 um        QAM mappers, packer, m_axis pins
 Keep-out           40 x 40 um           north-east corner, process and voltage monitor
 South strip        330 x 17 um          table, registers, reset synchronizers, clock
@@ -629,9 +632,13 @@ South strip        330 x 17 um          table, registers, reset synchronizers, c
 
 The widths add up to 27 + 3 x 86.5 + 40 = 326.5 um, which leaves 3.5 um of
 margin across the core, and the heights to 17 + 3 x 84 = 269 um, which leaves
-6.4 um. Banks fill each pair from the south tier up, west column before east
-column. The middle tier of pair M holds no macro, which leaves exactly 16
-slots and puts the hub within about 150 um of every bank's pins.
+6.4 um. Each tier of a pair holds one stream, bank s (half 0) in the west
+column and bank 8 + s (half 1) in the east column, so both halves of a stream
+face one channel. Streams 0 and 1 are used by every RU and take the tiers
+next to the hub. Streams 2 and 3 take the middle tiers of the outer pairs, and
+streams 4 to 7, used only by RUs of five or more streams, the outer tiers. The
+middle tier of pair M holds no macro, which leaves exactly 16 slots and puts
+the hub within about 150 um of every bank's pins.
 
 The macro pins are on one edge, on M4. The west column of a pair is placed MY
 and the east column R0, so both face their channel. Macros stay in R0 or MY.
@@ -673,18 +680,21 @@ M1, M2  horizontal  rails on every row                    0.018 um, 0.54 um
 M4      horizontal  macro power pins (in the macro)       as the macro
 M5      vertical    straps over cells and macros          0.12 um, 5.4 um
 M6      horizontal  straps over cells and macros          0.288 um, 5.4 um
-M7      vertical    straps                                0.5 um, 10.8 um
-M8      horizontal  mesh                                  2.0 um, 8 um per net
-M9      vertical    mesh and supply pins                  2.0 um, 8 um per net
+M7      vertical    straps                                0.544 um, 10.8 um
+M8      horizontal  mesh                                  1.6 um, 10.8 um
+M9      vertical    mesh and supply pins                  1.6 um, 10.8 um
 ======  ==========  ====================================  ==================
 
-The block's supply pins are its M9 straps. The IR-drop run feeds them at the
-bump positions that the block assumes. VDD and VSS bumps alternate in a
-checkerboard on a 40 um grid, with the first bump centre at (20, 20) um from
-the south-west corner of the core, 8 columns by 7 rows, 28 bumps of each net.
-Each bump has a 16 x 16 um pad. VDD straps on M9 are centred at x = 8i + 2 um
-and VSS straps at x = 8i + 6 um, so every pad covers two straps of its own net,
-and the IR-drop run places a feed point on each of them.
+The block's supply pins are its M9 straps, VSS centred 2.0 um and VDD 7.4 um
+east of the core origin in every 10.8 um pitch. The IR-drop run feeds them at
+the bump positions that the block assumes. Bumps of 16 x 16 um stand on a
+32.4 um grid, three strap pitches, with VDD and VSS alternating along every row
+and column, so the nearest bumps of one rail are 45.8 um apart. Columns stand
+at x = 17.66 + 32.4 i um (i = 0 to 9) and rows at y = 18.36 + 32.4 j um
+(j = 0 to 7) in the die, VDD where i + j is even. Each pad lies between a VSS
+and a VDD strap and feeds its own rail at three points on its strap, at its
+centre and 6 um north and south of it. The positions are stated for the planned
+330 x 275 um core and are redone when the outline is frozen.
 
 The estimated power at the typical corner is 64 to 80 mW for the SRAMs
 (3 mW each plus their clock energy of 1.345 pJ an edge, gated) and 40 to
@@ -778,13 +788,24 @@ SLVT cells make up at most 28% of the cells. LVT is unrestricted.
 17 Protocol model results
 =========================
 
-Two Murphi models check the ownership protocol before the RTL of symbol
-control. One models the messages between software, the parser, symbol
-control and the lanes (commit, load, symbol start, symbol written, strobe,
-underrun, release), and a message that a state does not expect is an error.
-The other models the grant cycle, cycle by cycle, with its retries and the
-ECO rule. Both run at two users, two banks and two lanes, with underruns,
-held and dropped strobes and resets, and check ownership, data, order and
-deadlock. Their results, the decisions they required and the tests made from
-their counterexamples are recorded in this section once ``make model`` has
-run. At this revision the models had not been run.
+Two Murphi models check the ownership protocol and the grant cycle. Their
+sizes, runs and findings are given in the protocol model report
+(doc/protocol_model.rst), and ``make model`` repeats them. The decisions that
+they required are part of this specification as follows.
+
+* In the ECO revision an arbiter forces only a write that the hub's registered
+  write-waiting flags also hold. A force taken from the gather's request alone
+  lets the hub accept a read that its bank did not grant, which the grant
+  model shows as a counterexample. A write can then be refused for up to four
+  cycles.
+* Every symbol, a dropped one too, takes its parity and loads its table, so
+  that the parser can find the end of the discarded input.
+* A dropped strobe consumes its symbol in the cycle in which the held strobe
+  starts. A symbol that is already written is released unread, and only a
+  symbol not yet written increments the discard count.
+* The newest working copy is named by a pointer and a both-copies-equal flag,
+  not by a version counter, because a few-bit counter can alias.
+
+One weakness is known and not handled. If the first symbol of a PPDU is
+consumed by an underrun before the parser has loaded the commit, the pilot
+symbol number restarts at 0 on the next symbol instead of 1.
