@@ -1,0 +1,106 @@
+# ==============================================================================
+# settings.tcl : flow settings of the tone mapper, by stage
+# ==============================================================================
+
+set design_top   tmap
+set design_lanes 4
+
+# ==============================================================================
+# Kit
+# ==============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+# The first flavour gives the flops and the taps.
+set vt_flavours  {LVT SLVT RVT}
+set vt_suffix    [dict create LVT L RVT R SLVT SL]
+
+set tech_lef     $lef_dir/asap7_tech_1x_201209.lef
+set macro_master fakeram7_256x256
+set macro_lef    $lef_dir/$macro_master.lef
+set macro_lib    $lib_dir/$macro_master.lib
+
+set cell_lefs    {}
+set slow_libs    {}
+foreach flavour $vt_flavours {
+  set tag [dict get $vt_suffix $flavour]
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+}
+
+set flop_tag     [dict get $vt_suffix [lindex $vt_flavours 0]]
+set tap_master   TAPCELL_ASAP7_75t_$flop_tag
+set site_name    asap7sc7p5t
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# The kit's congestion list, the scan flops (swapped in after the floorplan),
+# DFFHQx4 (no scan twin), and every sequential cell but plain rising-edge
+# flops of the first flavour.
+set synth_dont_use [list \
+  *x1p*_ASAP7* *xp*_ASAP7* \
+  SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL]
+
+set synth_effort   medium
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+set target_utilisation 0.62
+set aspect_ratio       1.2
+
+# Strips round the macro column pairs, in um.
+set west_strip_width   27.0
+set east_strip_width   40.0
+set south_strip_height 17.0
+
+# Monitor keep-out at the north-east corner of the core.
+set keepout_size       40.0
+
+# Macro spacing and halos, in um.
+set macro_halo         1.0
+set tier_gap           0.0
+set min_gap_for_rows   14.0
+
+# Taps along each row.
+set tap_distance       25.0
+
+# ==============================================================================
+# Pins
+# ==============================================================================
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_corner_avoid     2.0
+
+# ==============================================================================
+# Routing layers
+# ==============================================================================
+
+set signal_layer_bottom M2
+set signal_layer_top    M7
+set clock_layer_bottom  M4
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+set place_density      0.60
+set place_seed         1
+
+# The kit's congestion list and the cells that synthesis bars as well, so
+# that port buffers and repairs keep to the same cells.
+set layout_dont_use [list \
+  *x1p*_ASAP7* *xp*_ASAP7* \
+  SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*]
