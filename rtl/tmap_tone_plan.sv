@@ -5,6 +5,9 @@
 module tmap_tone_plan
   import tmap_pkg::*;
 (
+  input  logic               clk,
+  input  logic               enable,
+
   input  logic        [11:0] tone,
   input  work_entry_t        entries [ENTRIES],
   input  logic        [2:0]  symbol_n,
@@ -91,21 +94,46 @@ module tmap_tone_plan
 
   // The table never holds two valid entries that overlap, so at most one
   // entry matches and an OR of the masked fields selects it.
+  logic [3:0] match_entry;
+  logic [9:0] match_offset;
+  logic [1:0] match_span;
+  logic [2:0] match_size;
+
+  always_comb begin
+    match_entry  = '0;
+    match_offset = '0;
+    match_span   = '0;
+    match_size   = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      match_entry  = match_entry  | ({4{match[e]}} & 4'(e));
+      match_offset = match_offset | ({10{match[e]}} & difference[e][9:0]);
+      match_span   = match_span   | ({2{match[e]}} & difference[e][11:10]);
+      match_size   = match_size   | ({3{match[e]}} & entries[e].size);
+    end
+  end
+
+  // ===========================================================================
+  // Stage register
+  // ===========================================================================
+
+  // The plan is cut after the entry match, so every output belongs to the
+  // tone of the previous enabled edge. The pilot polarity is looked up here
+  // too, and the second stage works from these registers alone.
   logic [9:0] offset;
   logic [1:0] span_index;
   logic [2:0] size;
+  logic [2:0] symbol_q;
+  logic       polarity_neg;
 
-  always_comb begin
-    hit        = |match;
-    entry      = '0;
-    offset     = '0;
-    span_index = '0;
-    size       = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry      = entry      | ({4{match[e]}} & 4'(e));
-      offset     = offset     | ({10{match[e]}} & difference[e][9:0]);
-      span_index = span_index | ({2{match[e]}} & difference[e][11:10]);
-      size       = size       | ({3{match[e]}} & entries[e].size);
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      hit          <= |match;
+      entry        <= match_entry;
+      offset       <= match_offset;
+      span_index   <= match_span;
+      size         <= match_size;
+      symbol_q     <= symbol_n;
+      polarity_neg <= POLARITY[pilot_index];
     end
   end
 
@@ -215,7 +243,7 @@ module tmap_tone_plan
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      turned[k] = pattern[3'(k) + symbol_n];
+      turned[k] = pattern[3'(k) + symbol_q];
     end
   end
 
@@ -226,6 +254,6 @@ module tmap_tone_plan
     end
   end
 
-  assign pilot_neg = POLARITY[pilot_index] ^ pattern_neg;
+  assign pilot_neg = polarity_neg ^ pattern_neg;
 
 endmodule

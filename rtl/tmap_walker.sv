@@ -119,6 +119,8 @@ module tmap_walker
   end
 
   tmap_tone_plan u_plan (
+    .clk         (clk),
+    .enable      (advance),
     .tone        (tone_q),
     .entries     (read_table),
     .symbol_n    (symbol_n_q),
@@ -132,7 +134,28 @@ module tmap_walker
   );
 
   // ===========================================================================
-  // Stage 1: plan registers
+  // Stage 1: entry match, inside the tone plan
+  // ===========================================================================
+
+  logic        match_valid_q;
+  logic [11:0] match_tone_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      match_valid_q <= 1'b0;
+    end else if (advance) begin
+      match_valid_q <= planning_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      match_tone_q <= tone_q;
+    end
+  end
+
+  // ===========================================================================
+  // Stage 2: plan registers
   // ===========================================================================
 
   logic        plan_valid_q;
@@ -148,14 +171,14 @@ module tmap_walker
     if (rst) begin
       plan_valid_q <= 1'b0;
     end else if (advance) begin
-      plan_valid_q <= planning_q;
+      plan_valid_q <= match_valid_q;
     end
   end
 
   // a zero symbol ignores the table
   always_ff @(posedge clk) begin
     if (advance) begin
-      plan_tone_q      <= tone_q;
+      plan_tone_q      <= match_tone_q;
       plan_hit_q       <= plan_hit && !zero_q;
       plan_entry_q     <= plan_entry;
       plan_kind_q      <= zero_q ? KIND_ZERO : plan_kind;
@@ -166,7 +189,7 @@ module tmap_walker
   end
 
   // ===========================================================================
-  // Stage 2: current tone with its entry
+  // Stage 3: current tone with its entry
   // ===========================================================================
 
   logic        cur_valid_q;
@@ -252,7 +275,8 @@ module tmap_walker
     end
   end
 
-  assign finished = busy_q && !planning_q && !plan_valid_q && !cur_valid_q && !(|address_busy) && !pair_pending;
+  assign finished = busy_q && !planning_q && !match_valid_q && !plan_valid_q && !cur_valid_q
+                 && !(|address_busy) && !pair_pending;
 
   // ===========================================================================
   // Tone descriptor
