@@ -155,8 +155,11 @@ receiver must discard that partial symbol.
 The registers are 32 bits wide on a 12-bit byte address. Address bits [1:0]
 are ignored. The slave accepts a write address and its data in the same
 cycle, one write and one read at a time, and returns the response in the
-next cycle. Byte strobes apply to RW fields. Unmapped addresses read as 0,
-and writes to them or to RO registers are ignored. Both answer OKAY.
+next cycle. Every AXI4-Lite output is driven by a register, so awready and
+wready rise in the cycle after awvalid and wvalid are both seen high, and
+arready in the cycle after arvalid. Byte strobes apply to RW fields.
+Unmapped addresses read as 0, and writes to them or to RO registers are
+ignored. Both answer OKAY.
 
 5.2 Map
 -------
@@ -187,6 +190,8 @@ Address         Name          Access  Reset             Fields
 0x014           WSTALL        RO      0x0000_0000       [15:0] cycles in which some full
                                       (core reset)      word was refused its bank,
                                                         saturating at 0xFFFF
+0x018           WWAIT         RO      0x0000_0000       [15:0] banks whose full word is
+                                      (core reset)      waiting, bit b for bank b
 0x100 + 8e      ENTRY_A(e)    RW      0x0000_0000       [31] valid
                                                         [30] LDPC (0 is BCC)
                                                         [27:24] MCS
