@@ -5,7 +5,7 @@
 module tmap
   import tmap_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // clocks and resets
   input  logic         core_clk,
@@ -89,6 +89,8 @@ module tmap
   logic [1:0]  last_load;
   logic [15:0] symbols_sent;
   logic [15:0] wstall_count;
+  logic [BANKS-1:0] wr_req;
+  logic [BANKS-1:0] write_waiting;
 
   tmap_regs u_regs (
     .clk             (cfg_clk),
@@ -120,7 +122,8 @@ module tmap
     .core_in_reset   (core_rst),
     .last_load       (last_load),
     .symbols_sent    (symbols_sent),
-    .write_stall     (wstall_count)
+    .write_stall     (wstall_count),
+    .write_waiting   (write_waiting)
   );
 
   // ===========================================================================
@@ -277,8 +280,6 @@ module tmap
   logic [LANES-1:0]               crossbar_busy;
   logic [LANES-1:0]               qam_busy;
 
-  logic [BANKS-1:0]               wr_req;
-  logic [BANKS-1:0]               write_waiting;
 
   tmap_walker #(.LANES(LANES)) u_walker (
     .clk            (core_clk),
