@@ -1,0 +1,114 @@
+# ==============================================================================
+# Makefile : build of the tone mapper
+# ==============================================================================
+
+include tools/flow.mk
+include tools/equivalence.mk
+include model/model.mk
+
+FUNC_SDC  ?= constraints/func.sdc
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH_DIR  = build/synth
+PLACE_DIR  = build/place
+CLEAN_DIRS = $(SYNTH_DIR) $(PLACE_DIR)
+
+FLOW_FILES = flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
+
+.PHONY: synth floorplan place picture clean FORCE
+.DELETE_ON_ERROR:
+
+synth:     $(SYNTH_DIR)/tmap.v
+floorplan: $(PLACE_DIR)/2_scan.odb
+place:     $(PLACE_DIR)/3_place.odb
+picture:   doc/layout.png
+
+# ==============================================================================
+# Content hashes
+# ==============================================================================
+
+# A stage's hash file is rewritten only when the hash of its inputs and
+# command changes, so a stage reruns on changed content, never on dates.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+
+$(SYNTH_DIR)/synth.sha: FORCE
+	$(call hash_inputs,$(SYNTH_RUN),$(RTL_FILES) $(FUNC_SDC) flow/settings.tcl $(SYNTH_TOOL_FILES))
+
+$(SYNTH_DIR)/tmap.v: $(SYNTH_DIR)/synth.sha
+	$(SYNTH_RUN)
+
+$(PLACE_DIR)/floorplan.sha: $(SYNTH_DIR)/tmap.v FORCE
+	$(call hash_inputs,$(call layout_run,flow/floorplan.tcl,,$(PLACE_DIR)/1_floorplan.odb),\
+	  $< $(FLOW_FILES) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(LAYOUT_TOOL_FILES))
+
+$(PLACE_DIR)/1_floorplan.odb: $(PLACE_DIR)/floorplan.sha
+	$(call layout_run,flow/floorplan.tcl,,$@)
+
+$(PLACE_DIR)/scan.sha: $(PLACE_DIR)/1_floorplan.odb FORCE
+	$(call hash_inputs,$(call layout_run,flow/scan_swap.tcl,$<,$(PLACE_DIR)/2_scan.odb),\
+	  $< $(FLOW_FILES) flow/scan_swap.tcl $(LAYOUT_TOOL_FILES))
+
+$(PLACE_DIR)/2_scan.odb: $(PLACE_DIR)/scan.sha
+	$(call layout_run,flow/scan_swap.tcl,$(PLACE_DIR)/1_floorplan.odb,$@)
+
+$(PLACE_DIR)/place.sha: $(PLACE_DIR)/2_scan.odb FORCE
+	$(call hash_inputs,$(call layout_run,flow/place.tcl,$<,$(PLACE_DIR)/3_place.odb),\
+	  $< $(FLOW_FILES) flow/place.tcl $(LAYOUT_TOOL_FILES))
+
+$(PLACE_DIR)/3_place.odb: $(PLACE_DIR)/place.sha
+	$(call layout_run,flow/place.tcl,$(PLACE_DIR)/2_scan.odb,$@)
+
+$(PLACE_DIR)/picture.sha: $(PLACE_DIR)/3_place.odb FORCE
+	$(call hash_inputs,$(call picture_run,$(PLACE_DIR)/3_place.def,doc/layout.png,$(PLACE_DIR)/picture.log),\
+	  $(PLACE_DIR)/3_place.def flow/settings.tcl flow/picture.tcl)
+
+doc/layout.png: $(PLACE_DIR)/picture.sha
+	$(call picture_run,$(PLACE_DIR)/3_place.def,$@,$(PLACE_DIR)/picture.log)
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+SIGNOFF_CONFIG = signoff/tmap.toml
+
+.PHONY: check-floorplan check-floorplan-selftest signoff-function signoff-early ci
+
+# Chains are stitched after global placement in a later stage, so the placed
+# design is held to every target but the chains.
+check-floorplan: $(PLACE_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py $(PLACE_DIR)/3_place.def --settings flow/settings.tcl --no-chains
+
+# The check must refuse a DEF that it cannot read.
+check-floorplan-selftest:
+	python3 scripts/check_floorplan.py tests/cases/floorplan_truncated.def --settings flow/settings.tcl; \
+	  test $$? -eq 2
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: $(PLACE_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out build/signoff/early
+
+# Everything that a landing must pass, at full size.
+ci: signoff-function place check-floorplan check-floorplan-selftest signoff-early equiv-place
+
+# ==============================================================================
+# Cleaning
+# ==============================================================================
+
+# Later stages add their folders to CLEAN_DIRS; clean-NAME empties build/NAME.
+clean:
+	rm -rf $(CLEAN_DIRS)
+
+clean-%:
+	rm -rf build/$*
+
+FORCE:
