@@ -63,6 +63,18 @@ name     = "m_axis_tready"
 modes    = ["func"]
 input_ns = [0.0, 0.340]
 
+# scan ports in functional mode, where they carry nothing; the budget of the
+# coded bits, which the cfg_clk chains' 610 ps also meets
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.240]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.240]
+
 # scan chains while shifting
 [[timing.port]]
 name      = "scan_in*"

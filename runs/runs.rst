@@ -1,0 +1,32 @@
+.. =============================================================================
+.. runs.rst : table of layout runs
+.. =============================================================================
+
+==============
+tmap run table
+==============
+
+1 Runs
+======
+
+Every run of the flow that decided something is listed below, with the stage
+that it reached. Times are at the SS corner with 5% derates, the 10% SRAM
+derate and the setup uncertainty, on ideal clocks before the clock tree.
+Hold, overflow and DRC counts stand as "not run" until the stage that
+measures them exists. Area is the standard-cell area of the synthesised
+netlist plus the scan flops' extra area, without the macros.
+
+====  ========  ======  =========  ==========  =======  =======  ========  =======  =======  =========
+Run   Commit    LANES   Stage      Cells       WNS ps   TNS ps   Hold ps   Overflow DRC      Area um2
+====  ========  ======  =========  ==========  =======  =======  ========  =======  =======  =========
+r01   0ec8b87   4       placement  90,627      -181.9   -9,470   not run   not run  not run  11,741
+r02   fa65114   2       placement  73,457      +4.2     0        not run   not run  not run  10,945
+====  ========  ======  =========  ==========  =======  =======  ========  =======  =======  =========
+
+2 Records
+=========
+
+The record of each run gives its failing paths, the diagnosis and the fix
+that followed.
+
+* Runs r01 and r02: first placement and LANES.
