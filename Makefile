@@ -61,7 +61,7 @@ $(PLACE_DIR)/2_scan.odb: $(PLACE_DIR)/scan.sha
 
 $(PLACE_DIR)/place.sha: $(PLACE_DIR)/2_scan.odb FORCE
 	$(call hash_inputs,$(call layout_run,flow/place.tcl,$<,$(PLACE_DIR)/3_place.odb),\
-	  $< $(FLOW_FILES) flow/place.tcl $(LAYOUT_TOOL_FILES))
+	  $< $(FLOW_FILES) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_TOOL_FILES))
 
 $(PLACE_DIR)/3_place.odb: $(PLACE_DIR)/place.sha
 	$(call layout_run,flow/place.tcl,$(PLACE_DIR)/2_scan.odb,$@)
@@ -79,12 +79,14 @@ doc/layout.png: $(PLACE_DIR)/picture.sha
 
 SIGNOFF_CONFIG = signoff/tmap.toml
 
-.PHONY: check-floorplan check-floorplan-selftest signoff-function signoff-early ci
+.PHONY: check-floorplan check-floorplan-selftest scan-shift signoff-function signoff-early ci
 
-# Chains are stitched after global placement in a later stage, so the placed
-# design is held to every target but the chains.
 check-floorplan: $(PLACE_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py $(PLACE_DIR)/3_place.def --settings flow/settings.tcl --no-chains
+	python3 scripts/check_floorplan.py $(PLACE_DIR)/3_place.def --settings flow/settings.tcl
+
+# Shifts a pattern through every chain of the placed netlist.
+scan-shift: $(PLACE_DIR)/3_place.odb
+	bash tests/scan_shift.sh
 
 # The check must refuse a DEF that it cannot read.
 check-floorplan-selftest:

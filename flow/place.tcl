@@ -14,6 +14,8 @@ set block   [ord::get_db_block]
 global_placement -timing_driven -routability_driven \
   -density $place_density -random_seed $place_seed
 
+source flow/scan_stitch.tcl
+
 # ==============================================================================
 # Clock gates
 # ==============================================================================
