@@ -294,7 +294,7 @@ module tmap_walker
     if (dispatch && first_group) begin
       tone_tag       <= cur_tone_q[3:0];
       tone_index     <= cur_tone_q;
-      tone_mask      <= cur_hit_q ? stream_mask : 8'h00;
+      tone_mask      <= (cur_hit_q && (cur_kind_q != KIND_ZERO)) ? stream_mask : 8'h00;
       tone_kind      <= cur_hit_q ? cur_kind_q : KIND_ZERO;
       tone_pilot_neg <= cur_hit_q && cur_pilot_neg_q;
       tone_scale     <= cur_scale_q;
