@@ -21,6 +21,7 @@ Run   Commit    LANES   Stage      Cells       WNS ps   TNS ps   Hold ps   Overf
 ====  ========  ======  =========  ==========  =======  =======  ========  =======  =======  =========
 r01   0ec8b87   4       placement  90,627      -181.9   -9,470   not run   not run  not run  11,741
 r02   fa65114   2       placement  73,457      +4.2     0        not run   not run  not run  10,945
+r03   6efc96b   2       placement  72,702      +9.3     0        not run   not run  not run  10,945
 ====  ========  ======  =========  ==========  =======  =======  ========  =======  =======  =========
 
 2 Records
@@ -30,3 +31,4 @@ The record of each run gives its failing paths, the diagnosis and the fix
 that followed.
 
 * Runs r01 and r02: first placement and LANES.
+* Run r03: scan chains stitched.
