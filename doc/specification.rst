@@ -24,7 +24,8 @@ symbols, so one symbol is written while the one before it is read.
 
 On the symbol strobe the walker steps through the symbol in tone order and
 hands the next LANES (tone, stream) pairs that need a read to the read lanes
-(LANES = 4, accepted range 2 to 6). Every lane reads one 192-bit word from
+(LANES = 2, set from the first synthesis within the accepted range of 2 to
+6). Every lane reads one 192-bit word from
 any bank, selects one tone slot, maps it to a scaled 16-bit I and Q value and
 passes it to the packer. The packer inserts pilots and zeros and sends one
 beat per tone, holding all eight streams of that tone, on a 256-bit
@@ -134,33 +135,35 @@ functional clocks and is covered by ``func``.
 3 Units
 =======
 
-The units follow the data flow from west to east. Cell counts are estimates
-for LANES = 4 until the first synthesis.
+The units follow the data flow from west to east. The cell counts below are
+those of the first synthesis at LANES = 2 (run r02, runs/runs.rst).
 
 ===================================  ============================  ===================  ======
 Unit                                 Modules                       Place                Cells
 ===================================  ============================  ===================  ======
-Stream and segment parser, BCC       tmap_parser, tmap_parser_*    west strip           10,000
+Stream and segment parser, BCC       tmap_parser, tmap_parser_*    west strip            8,692
 transpose, tone write bus
-Write gather (16)                    tmap_gather                   channel of its bank  14,000
-Bank arbiter (16)                    tmap_arbiter                  channel of its bank   2,000
+Write gather (16)                    tmap_gather                   channel of its bank  14,011
+Bank arbiter (16)                    tmap_arbiter                  channel of its bank  (top)
 Tone buffer (16)                     tmap_sram                     column pairs         macros
-Walker, tone plan, window            tmap_walker, tmap_tone_plan,  hub                   4,000
-                                     tmap_window
-Lane address generators              tmap_lane_addr                hub                   6,000
-Read crossbar, lane word registers   tmap_crossbar                 hub                  12,000
-QAM mappers                          tmap_qam                      east strip           10,000
-Pilot and null insertion, packer     tmap_packer                   east strip            4,000
-Symbol control                       tmap_symbol_ctrl              hub                     500
-Table and registers                  tmap_table, tmap_regs         south strip           6,000
+Walker, tone plan, lane address      tmap_walker, tmap_tone_plan,  hub                   6,562
+generators                           tmap_lane_addr
+Window                               tmap_window                   hub                   1,318
+Read crossbar, lane word registers   tmap_crossbar                 hub                   4,034
+QAM mappers                          tmap_qam                      east strip            2,099
+Pilot and null insertion, packer     tmap_packer                   east strip            9,960
+Symbol control                       tmap_symbol_ctrl              hub                     457
+Table and registers                  tmap_table, tmap_regs         south strip          13,273
+Top level, arbiters, clock gates     tmap                          channels              4,971
 ===================================  ============================  ===================  ======
 
-The sum is about 68,000 cells before scan and clock gates. Placement adds hold
-buffers at the 3,232 SRAM inputs, whose view is typical-only with a 50 ps hold
-check at every corner, plus hold buffers on shift paths and the clock trees,
-about 10,000 to 20,000 cells. LANES is therefore set from the first synthesis
-count plus that growth and checked at the first placement. One lane with its
-crossbar and mapper is about 7,000 cells.
+The sum is 65,377 cells before scan. Placement adds hold buffers at the 3,232
+SRAM inputs, whose view is typical-only with a 50 ps hold check at every
+corner, plus hold buffers on shift paths and the clock trees, about 10,000 to
+20,000 cells. LANES was therefore set from the synthesis count plus that
+growth: LANES = 4 synthesises to 78,868 cells and LANES = 2 to 65,377, so two
+lanes land nearest the planned 80,000 as placed. One lane with its crossbar,
+mapper and share of the packer is about 6,700 cells.
 
 4 Tone plan
 ===========
@@ -462,10 +465,10 @@ Size   D_TM   N_SD / D_TM
 996    20     49 (per subblock)
 =====  =====  ==============
 
-With eight data streams four lanes move a 320 MHz symbol in about 8,200
-cycles, against 20,060 for the shortest symbol. With one stream every read of
-an RU falls on one bank, and the rate is one tone a cycle, which the output
-still sustains. Two lanes take at most about 15,900 cycles.
+With eight data streams two lanes move a 320 MHz symbol in about 15,900
+cycles, against 20,060 for the shortest symbol (four lanes would take about
+8,200). With one stream every read of an RU falls on one bank, and the rate is
+one tone a cycle, which the output still sustains.
 
 9.2 Lane pipeline
 -----------------
@@ -492,8 +495,8 @@ slot[3:0], mcs[3:0] and factor[15:0] along the pipeline. A beat can wait up to
 ceil(8 / LANES) - 1 cycles for its last stream. The latency from the grant of
 the first read of a tone to the first cycle in which its beat is valid at
 m_axis is therefore 8 + ceil(8 / LANES) - 1 cycles without contention and with
-m_axis_tready high. This is 11 cycles for LANES = 2 and at most 9 for
-LANES = 4, within the limit of 11.
+m_axis_tready high. This is 11 cycles for LANES = 2, the limit, and at most
+9 for LANES = 4.
 
 Backpressure on m_axis_tready stops the walker. The packer's skid buffer holds
 every tone in flight, so no read is lost.
