@@ -16,7 +16,7 @@ eq_liberty := $(shell python3 -c 'import sys; print(", ".join(repr(name) for nam
 
 equiv-synth: EQ_NETLIST = build/synth/$(eq_top).v
 equiv-place: EQ_NETLIST = build/place/$(eq_top).v
-equiv-route: EQ_NETLIST = build/route/$(eq_top).v
+equiv-route: EQ_NETLIST = build/final/6_final.v
 
 # ==============================================================================
 # Scan outputs
