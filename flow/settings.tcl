@@ -104,3 +104,63 @@ set place_seed         1
 set layout_dont_use [list \
   *x1p*_ASAP7* *xp*_ASAP7* \
   SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*]
+
+# ==============================================================================
+# Timing corners
+# ==============================================================================
+
+# Stages from the clock tree on time the slow and the fast corner together.
+set fast_libs {}
+foreach flavour $vt_flavours {
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_SEQ_${flavour}_FF_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavour}_FF_nldm_211120.lib.gz
+}
+
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+set clock_buffers    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root       BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set cfg_delay_buffer BUFx4_ASAP7_75t_L
+
+# Targets in ps, at the slow corner.
+set clock_max_slew   50
+set clock_max_skew   25
+
+# Mean arrival of cfg_clk against core_clk at the fast corner, in ps, about
+# half the delay of one delay buffer.
+set cfg_balance_tolerance 7
+
+# The SRAM clock pins lead the channel registers by this much, in ps.
+set sram_clock_lead  40
+
+set hold_margin      5
+set setup_margin     10
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+set route_setup_margin 5
+
+# Detailed routing starts only from a setup WNS above this, in ps, about a
+# tenth of the core_clk period.
+set route_setup_floor  -68
+
+# ==============================================================================
+# Final
+# ==============================================================================
+
+set fill_cells {}
+foreach flavour $vt_flavours {
+  set tag [dict get $vt_suffix $flavour]
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
