@@ -5,13 +5,17 @@
 include tools/flow.mk
 include tools/equivalence.mk
 include model/model.mk
+include tools/flow_route.mk
 
 FUNC_SDC  ?= constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SYNTH_DIR  = build/synth
 PLACE_DIR  = build/place
-CLEAN_DIRS = $(SYNTH_DIR) $(PLACE_DIR)
+CTS_DIR    = build/cts
+ROUTE_DIR  = build/route
+FINAL_DIR  = build/final
+CLEAN_DIRS = $(SYNTH_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
 
 FLOW_FILES = flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
 
@@ -74,6 +78,59 @@ doc/layout.png: $(PLACE_DIR)/picture.sha
 	$(call picture_run,$(PLACE_DIR)/3_place.def,$@,$(PLACE_DIR)/picture.log)
 
 # ==============================================================================
+# Clock tree, routing and GDS
+# ==============================================================================
+
+
+LATE_FLOW_FILES = $(FLOW_FILES) flow/corners.tcl $(ROUTE_TOOL_FILES)
+
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+VT_TAGS   = L SL R
+GDS_ARGS  = --tech $(ASAP7_DIR)/KLayout/asap7.lyt --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach tag,$(VT_TAGS),--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef \
+                                     --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+            --lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef --empty fakeram7_256x256
+
+# $(call gds_run,DEF,GDS,LOG)
+gds_run = $(PYTHON_EXE) flow/gds.py --def $(1) $(GDS_ARGS) --out $(2) > $(3) 2>&1 \
+          || { tail -20 $(3); exit 1; }
+
+.PHONY: cts route final gds
+
+cts:   $(CTS_DIR)/4_cts.odb
+route: $(ROUTE_DIR)/5_route.odb
+final: $(FINAL_DIR)/6_final.odb
+gds:   $(FINAL_DIR)/6_final.gds
+
+$(CTS_DIR)/cts.sha: $(PLACE_DIR)/3_place.odb FORCE
+	$(call hash_inputs,$(call late_layout_run,flow/cts.tcl,$<,$(CTS_DIR)/4_cts.odb),\
+	  $< $(LATE_FLOW_FILES) flow/cts.tcl)
+
+$(CTS_DIR)/4_cts.odb: $(CTS_DIR)/cts.sha
+	$(call late_layout_run,flow/cts.tcl,$(PLACE_DIR)/3_place.odb,$@)
+
+$(ROUTE_DIR)/route.sha: $(CTS_DIR)/4_cts.odb FORCE
+	$(call hash_inputs,$(call late_layout_run,flow/route.tcl,$<,$(ROUTE_DIR)/5_route.odb),\
+	  $< $(LATE_FLOW_FILES) flow/route.tcl)
+
+$(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/route.sha
+	$(call late_layout_run,flow/route.tcl,$(CTS_DIR)/4_cts.odb,$@)
+
+$(FINAL_DIR)/final.sha: $(ROUTE_DIR)/5_route.odb FORCE
+	$(call hash_inputs,$(call late_layout_run,flow/final.tcl,$<,$(FINAL_DIR)/6_final.odb),\
+	  $< $(LATE_FLOW_FILES) flow/final.tcl)
+
+$(FINAL_DIR)/6_final.odb: $(FINAL_DIR)/final.sha
+	$(call late_layout_run,flow/final.tcl,$(ROUTE_DIR)/5_route.odb,$@)
+
+$(FINAL_DIR)/gds.sha: $(FINAL_DIR)/6_final.odb FORCE
+	$(call hash_inputs,$(call gds_run,$(FINAL_DIR)/6_final.def,$(FINAL_DIR)/6_final.gds,$(FINAL_DIR)/gds.log),\
+	  $(FINAL_DIR)/6_final.def flow/gds.py)
+
+$(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/gds.sha
+	$(call gds_run,$(FINAL_DIR)/6_final.def,$@,$(FINAL_DIR)/gds.log)
+
+# ==============================================================================
 # Checks
 # ==============================================================================
 
@@ -100,7 +157,7 @@ signoff-early: $(PLACE_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out build/signoff/early
 
 # Everything that a landing must pass, at full size.
-ci: signoff-function place check-floorplan check-floorplan-selftest signoff-early equiv-place
+ci: signoff-function gds check-floorplan check-floorplan-selftest signoff-early equiv-route
 
 # ==============================================================================
 # Cleaning

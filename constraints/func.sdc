@@ -131,9 +131,12 @@ set_output_delay {*}$cfg_outside  -min 0   $cfg_scan_outputs
 # =============================================================================
 
 # A zero input delay gives each reset a launch clock, so that the timer counts
-# its path as constrained. The bound itself is the maximum delay below.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg_outside  0 [get_ports cfg_rst_n]
+# its path as constrained. The bound itself is the maximum delay below. The
+# delay is set on the plain clock, not at the mean arrival, because a
+# reference pin would count the whole tree latency into a path that
+# -ignore_clock_latency must see without it.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk  0 [get_ports cfg_rst_n]
 
 # Both resets are asynchronous at the port and reach only the first stage of
 # their two-stage synchronizer, so the path is bounded in length and has no

@@ -122,8 +122,8 @@ set_output_delay {*}$cfg_outside -min 0   $control_outputs
 
 # A zero input delay gives each reset a launch clock, so that the timer counts
 # its path as constrained. The bound itself is the maximum delay below.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg_outside  0 [get_ports cfg_rst_n]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk  0 [get_ports cfg_rst_n]
 
 # The resets stay asynchronous in shift mode and keep the functional bound to
 # the first synchronizer stage, with no hold check.

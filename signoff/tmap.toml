@@ -13,7 +13,8 @@ related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "build/synth/tmap.v"
-def   = "build/place/3_place.def"
+def   = "build/final/6_final.def"
+gds   = "build/final/6_final.gds"
 
 # ==============================================================================
 # Modes
