@@ -58,10 +58,14 @@ module tmap_table
   logic         refresh;
   logic         newest;
   logic         same;
+  logic         committed;
 
   assign last_entry     = entry_index == 4'(ENTRIES - 1);
   assign commit_pending = commit_req && !commit_ack;
   assign refresh        = !same && (newest != load_parity);
+
+  // STATUS[3:2]: both copies hold the last commit, and the copy that took it
+  assign last_load      = {same && committed, newest};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -148,8 +152,8 @@ module tmap_table
       copy        <= 1'b0;
       newest      <= 1'b0;
       same        <= 1'b1;
+      committed   <= 1'b0;
       load_commit <= 1'b0;
-      last_load   <= '0;
     end else begin
       if (!commit_req) begin
         commit_ack <= 1'b0;
@@ -157,9 +161,9 @@ module tmap_table
       if ((load_state == LOAD_IDLE) && load_req) begin
         copy        <= load_parity;
         load_commit <= commit_pending;
-        last_load   <= {commit_pending, load_parity};
         if (commit_pending) begin
           commit_ack <= 1'b1;
+          committed  <= 1'b1;
           newest     <= load_parity;
           same       <= 1'b0;
         end else if (refresh) begin
