@@ -1,0 +1,28 @@
+// =============================================================================
+// fakeram7_256x256_model.v : tone buffer SRAM with plain overwrite
+// =============================================================================
+
+// Same pins and read timing as the kit model, but a write replaces the word.
+// The kit model ORs the new data into the old word.
+module fakeram7_256x256 (
+  output reg  [255:0] rd_out,
+  input       [7:0]   addr_in,
+  input               we_in,
+  input       [255:0] wd_in,
+  input               clk,
+  input               ce_in
+);
+
+  reg [255:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
