@@ -6,6 +6,7 @@ include tools/flow.mk
 include tools/equivalence.mk
 include model/model.mk
 include tools/flow_route.mk
+include tb/bench.mk
 
 FUNC_SDC  ?= constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

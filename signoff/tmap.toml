@@ -97,13 +97,24 @@ from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset ports, each into the two-stage synchronizer of its own clock"
 
-# In shift mode the synchronizer flops are chain members and take their scan
-# input, so the raw reset reaches a deselected mux input only.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "scan_en selects the scan input of the synchronizer flops while the chains shift"
+# ==============================================================================
+# Structure
+# ==============================================================================
+
+# Registers are word-aligned, so the byte offset of an address is not read,
+# and the bits that no register field holds are not stored.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+          "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]",
+          "s_axil_wdata[19]", "s_axil_wdata[23]", "s_axil_wdata[28]", "s_axil_wdata[29]"]
+reason = "byte offsets of word-aligned registers, and ENTRY_A bits that hold no field"
+
+# Every read is answered OKAY, unmapped addresses reading zero.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_rresp"]
+reason = "the register file answers every read with OKAY"
 
 [[inserted]]
 hold   = { scan_en = 0 }
