@@ -11,7 +11,9 @@ tmap run table
 
 Every run of the flow that decided something is listed below, with the stage
 that it reached. Times are at the SS corner with 5% derates, the 10% SRAM
-derate and the setup uncertainty, on ideal clocks before the clock tree.
+derate and the setup uncertainty, on ideal clocks before the clock tree
+(r01 to r03) and on the sign-off run's extracted parasitics (r04, hold at
+FF).
 Hold, overflow and DRC counts stand as "not run" until the stage that
 measures them exists. Area is the standard-cell area of the synthesised
 netlist plus the scan flops' extra area, without the macros.
@@ -22,6 +24,7 @@ Run   Commit    LANES   Stage      Cells       WNS ps   TNS ps   Hold ps   Overf
 r01   0ec8b87   4       placement  90,627      -181.9   -9,470   not run   not run  not run  11,741
 r02   fa65114   2       placement  73,457      +4.2     0        not run   not run  not run  10,945
 r03   6efc96b   2       placement  72,702      +9.3     0        not run   not run  not run  10,945
+r04   6368ac8   2       GDS        77,763      +8.0     0        +9.5      0        0        11,994
 ====  ========  ======  =========  ==========  =======  =======  ========  =======  =======  =========
 
 2 Records
@@ -32,3 +35,4 @@ that followed.
 
 * Runs r01 and r02: first placement and LANES.
 * Run r03: scan chains stitched.
+* Run r04: first routed design and whole sign-off run.
