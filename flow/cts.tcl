@@ -104,7 +104,11 @@ report_clock_skew -hold         >> $out_dir/cts_tree.txt
 # Timing repair at both corners
 # ==============================================================================
 
+# Under case analysis the timer gives the scan_en tree a nominal slew, so
+# design repair never sees its loads. The case is lifted for the repair.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 set cells_before_setup [instance_count]
 repair_timing -setup -setup_margin $setup_margin

@@ -49,7 +49,12 @@ report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew ca
   -format full_clock_expanded > $out_dir/final_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} \
   -format full_clock_expanded > $out_dir/final_hold.txt
+
+# The limits are checked with scan_en free, as a held net hides its slew.
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/final_electrical.txt
+set_case_analysis 0 [get_ports scan_en]
+
 report_clock_skew       > $out_dir/final_clocks.txt
 report_clock_skew -hold >> $out_dir/final_clocks.txt
 

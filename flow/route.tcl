@@ -99,6 +99,13 @@ set cells_before_eco [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
+
+# The scan_en tree is repaired last, on the routed wires, with its case
+# lifted. Held, it shows a nominal slew and keeps its overloaded buffers.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 global_route -end_incremental
 set eco_cells [expr {[llength [$block getInsts]] - $cells_before_eco}]
