@@ -25,6 +25,7 @@ r01   0ec8b87   4       placement  90,627      -181.9   -9,470   not run   not r
 r02   fa65114   2       placement  73,457      +4.2     0        not run   not run  not run  10,945
 r03   6efc96b   2       placement  72,702      +9.3     0        not run   not run  not run  10,945
 r04   6368ac8   2       GDS        77,763      +8.0     0        +9.5      0        0        11,994
+r05   aab7fa1   2       GDS        78106          -23.9    -139     +10.1     0        0        see r05
 ====  ========  ======  =========  ==========  =======  =======  ========  =======  =======  =========
 
 2 Records
@@ -36,3 +37,5 @@ that followed.
 * Runs r01 and r02: first placement and LANES.
 * Run r03: scan chains stitched.
 * Run r04: first routed design and whole sign-off run.
+* Run r05: scan_en slew repair and an SRAM read miss (flow figures, not a
+  sign-off run).
