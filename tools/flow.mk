@@ -33,10 +33,3 @@ layout_run = env SYNTH_NETLIST=$(SYNTH_DIR)/tmap.v FUNC_SDC=$(FUNC_SDC) $(if $(2
 picture_run = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
               openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(3) 2>&1 \
               || { tail -20 $(3); exit 1; }
-
-# ==============================================================================
-# Four-state simulation
-# ==============================================================================
-
-# $(call four_state_run,FILE_LIST,TOP,SEED,PLUSARGS,LOG)
-four_state_run = poppy sim -f $(1) --top $(2) --seed $(3) --threads 4 $(4) > $(5) 2>&1
