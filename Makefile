@@ -7,6 +7,9 @@ include tools/equivalence.mk
 include model/model.mk
 include tools/flow_route.mk
 include tb/bench.mk
+include tools/sim.mk
+include tools/reports.mk
+include scripts/reports.mk
 
 FUNC_SDC  ?= constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -137,14 +140,39 @@ $(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/gds.sha
 
 SIGNOFF_CONFIG = signoff/tmap.toml
 
-.PHONY: check-floorplan check-floorplan-selftest scan-shift signoff-function signoff-early ci
+.PHONY: check-floorplan check-floorplan-selftest reset-sim scan-shift signoff-function signoff-early ci
 
 check-floorplan: $(PLACE_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py $(PLACE_DIR)/3_place.def --settings flow/settings.tcl
 
-# Shifts a pattern through every chain of the placed netlist.
-scan-shift: $(PLACE_DIR)/3_place.odb
-	bash tests/scan_shift.sh
+# Control outputs known after reset, from X and from two random starts.
+RESET_SIM_DIR   ?= build/reset_sim
+RESET_SIM_SEEDS ?= 1 2
+
+reset_sim_verdict = if [ $$? -eq 0 ] && [ "$$(tail -n 1 $(1))" = "RESET PASS" ]; then echo "pass  $(2)"; \
+                    else echo "FAIL  $(2)  (see $(1))"; status=1; fi
+
+reset-sim:
+	@test -n '$(value random_start_run)' || { echo 'the simulator commands are not defined'; exit 1; }
+	@mkdir -p $(RESET_SIM_DIR)
+	@printf '%s\n' $(RTL_FILES) $(bench_cells) tb/tmap_reset_tb.sv > $(RESET_SIM_DIR)/files.f
+	@status=0; \
+	$(call four_state_run,$(RESET_SIM_DIR)/files.f,tmap_reset_tb,1,,$(RESET_SIM_DIR)/four_state.log); \
+	$(call reset_sim_verdict,$(RESET_SIM_DIR)/four_state.log,four-state start); \
+	for seed in $(RESET_SIM_SEEDS); do \
+	  $(call random_start_run,$(RESET_SIM_DIR)/files.f,tmap_reset_tb,$$seed,tmap,,$(RESET_SIM_DIR)/random_$$seed.log); \
+	  $(call reset_sim_verdict,$(RESET_SIM_DIR)/random_$$seed.log,random start $$seed); \
+	done; \
+	exit $$status
+
+# Shifts a pattern through every chain of the routed netlist.
+SCAN_NETLIST ?= $(FINAL_DIR)/6_final.v
+SCAN_CHAINS  ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_DIR     ?= build/scan_shift
+
+scan-shift: $(FINAL_DIR)/6_final.odb
+	SCAN_SIM='$(call netlist_run,"$$1",scan_shift_tb,1,$$3,"$$2")' SCAN_SHIFT_DIR=$(SCAN_DIR) \
+	  bash tests/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # The check must refuse a DEF that it cannot read.
 check-floorplan-selftest:

@@ -2,7 +2,7 @@
 # tmap.toml : sign-off configuration of the tone mapper
 # ==============================================================================
 
-include = "signoff/tmap.limits.toml"
+include = ["signoff/tmap.limits.toml", "signoff/coverage.toml"]
 design  = "design.json"
 
 related_clocks = [["core_clk", "cfg_clk"]]

@@ -6,21 +6,33 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=${1:-build/place/tmap.v}
-chains=${2:-$(dirname "$netlist")/scan_chains.txt}
+netlist=${1:-build/final/6_final.v}
+chains=${2:-build/place/scan_chains.txt}
 work=${SCAN_SHIFT_DIR:-build/scan_shift}
-threads=${THREADS:-4}
+models=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 
 fail() {
   echo "scan shift FAIL: $*" >&2
   exit 1
 }
 
-for file in "$netlist" "$chains" tests/scan_shift_tb.sv tb/fakeram7_256x256_model.v; do
+# SCAN_SIM is the simulator's command line from the tool include. It takes the
+# file list, the log and the plusargs as $1, $2 and $3.
+[ -n "${SCAN_SIM:-}" ] || fail "SCAN_SIM does not give the simulator command"
+simulator=${SCAN_SIM%% *}
+command -v "$simulator" > /dev/null || fail "$simulator is not installed"
+
+model_files=(
+  asap7sc7p5t_AO_RVT_TT_201020.v
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v
+  asap7sc7p5t_OA_RVT_TT_201020.v
+  asap7sc7p5t_SEQ_RVT_TT_220101.v
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+  empty.v
+)
+for file in "$netlist" "$chains" tests/scan_shift_tb.sv tb/fakeram7_256x256_model.v \
+            "${model_files[@]/#/$models/}"; do
   [ -s "$file" ] || fail "$file is missing or empty"
-done
-for tool in yosys verilator tclsh; do
-  command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 
 rm -rf "$work"
@@ -30,48 +42,30 @@ mkdir -p "$work"
 # Cell models
 # ==============================================================================
 
-# Combinational cells and flops come from the kit's Liberty as it lies. The
-# flops get a 1 ns clock-to-output, because a flop behind a clock gate sees
-# its edge a delta later than one on the port and would otherwise take the
-# new value of its neighbour.
-libs=$(echo 'source flow/settings.tcl; puts $slow_libs' | tclsh) || fail "cannot read the flow settings"
+# The kit models only the RVT cells. The LVT and SLVT cells have the same
+# functions, so their models are RVT copies under the other suffixes.
+for vt in L SL; do
+  for file in "${model_files[@]}"; do
+    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$models/$file"
+  done > "$work/cells_$vt.v"
+done
+
+grep -ohE '^\s*module\s+[A-Za-z0-9_]+' "${model_files[@]/#/$models/}" "$work"/cells_*.v \
+  | awk '{ print $2 }' | sort -u > "$work/modelled.txt"
+grep -oE '^\s*[A-Za-z][A-Za-z0-9_]*_ASAP7_75t_[A-Z]+\s' "$netlist" | awk '{ print $1 }' \
+  | sort -u > "$work/masters.txt"
+[ -s "$work/masters.txt" ] || fail "$netlist instantiates no cells of the kit"
+missing=$(comm -23 "$work/masters.txt" "$work/modelled.txt")
+[ -z "$missing" ] || fail "no model for" $missing
+
 {
-  for lib in $libs; do
-    echo "read_liberty -ignore_miss_func $lib"
-  done
-  echo "write_verilog -noattr $work/liberty_cells.v"
-} > "$work/cells.ys"
-yosys -q -s "$work/cells.ys" > "$work/cells.log" 2>&1 || fail "yosys could not read the Liberty (see $work/cells.log)"
-sed -i -E 's/^(\s+\S+) <= /\1 <= #1 /' "$work/liberty_cells.v"
-
-# Clock gates have a state table that the Liberty reader skips, and the
-# physical-only cells have no Liberty at all. Both are written here.
-masters=$(grep -oE '^\s*[A-Za-z][A-Za-z0-9_]*_ASAP7_75t_[A-Z]+\s' "$netlist" | sort -u)
-for master in $masters; do
-  if grep -q "^module $master(" "$work/liberty_cells.v"; then
-    continue
-  fi
-  case "$master" in
-    ICG*)
-      cat << EOF
-module $master (input CLK, input ENA, input SE, output GCLK);
-  reg enable;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable = ENA | SE;
-  assign GCLK = CLK & enable;
-endmodule
-
-EOF
-      ;;
-    TAPCELL* | FILLER* | DECAP*)
-      printf 'module %s;\nendmodule\n\n' "$master"
-      ;;
-    *)
-      fail "no model for $master"
-      ;;
-  esac
-done > "$work/extra_cells.v"
+  echo tests/scan_shift_tb.sv
+  echo "$netlist"
+  printf '%s\n' "${model_files[@]/#/$models/}"
+  echo "$work/cells_L.v"
+  echo "$work/cells_SL.v"
+  echo tb/fakeram7_256x256_model.v
+} > "$work/files.f"
 
 # ==============================================================================
 # Chain lengths
@@ -81,16 +75,11 @@ plusargs=$(awk 'NR > 1 && $1 ~ /^[0-9]+$/ { printf "+length%d=%d ", $1, $3 }' "$
 [ "$(wc -w <<< "$plusargs")" -eq 16 ] || fail "$chains does not list 16 chains"
 
 # ==============================================================================
-# Build and run
+# Run
 # ==============================================================================
 
-verilator --binary --timing -j "$threads" --top-module scan_shift_tb \
-  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-  --x-initial unique --x-assign unique -CFLAGS -O1 \
-  --Mdir "$work/obj" -o scan_shift \
-  tests/scan_shift_tb.sv "$netlist" "$work/liberty_cells.v" "$work/extra_cells.v" \
-  tb/fakeram7_256x256_model.v > "$work/build.log" 2>&1 \
-  || { tail -20 "$work/build.log"; fail "verilator could not build the bench (see $work/build.log)"; }
-
-"$work/obj/scan_shift" +verilator+rand+reset+2 $plusargs | tee "$work/run.log"
+status=0
+bash -c "$SCAN_SIM" scan_sim "$work/files.f" "$work/run.log" "$plusargs" || status=$?
+grep -E '^chain|scan shift|ERROR|FATAL' "$work/run.log" || true
+[ "$status" -eq 0 ] || fail "the simulator exited with $status (see $work/run.log)"
 grep -q '^scan shift PASS' "$work/run.log" || fail "see $work/run.log"
