@@ -106,8 +106,11 @@ report_clock_skew -hold         >> $out_dir/cts_tree.txt
 
 # Under case analysis the timer gives the scan_en tree a nominal slew, so
 # design repair never sees its loads. The case is lifted for the repair.
+# Unbroken SRAM read wires of 150 um and more to the crossbar came out of
+# extraction three times slower than on global routes, so long nets get
+# repeaters here, before any timing repair.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 
 set cells_before_setup [instance_count]

@@ -145,6 +145,10 @@ set sram_clock_lead  40
 set hold_margin      5
 set setup_margin     10
 
+# Design repair after the tree puts repeaters on every signal net longer
+# than this, in um.
+set max_wire_length  120
+
 # ==============================================================================
 # Routing
 # ==============================================================================
