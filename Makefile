@@ -140,7 +140,8 @@ $(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/gds.sha
 
 SIGNOFF_CONFIG = signoff/tmap.toml
 
-.PHONY: check-floorplan check-floorplan-selftest reset-sim scan-shift signoff-function signoff-early ci
+.PHONY: check-floorplan check-floorplan-selftest reset-sim scan-shift signoff-function signoff-early \
+        signoff-layout ci signoff signoff-record
 
 check-floorplan: $(PLACE_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py $(PLACE_DIR)/3_place.def --settings flow/settings.tcl
@@ -180,13 +181,36 @@ check-floorplan-selftest:
 	  test $$? -eq 2
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 signoff-early: $(PLACE_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out build/signoff/early
 
+# Constraints, macros, supplies, routing and slack of the routed design. Any
+# miss that signoff/pending does not list fails it.
+LAYOUT_CHECKS = constrained,sdc,exceptions,macros,grid,routing,slack
+
+signoff-layout: $(FINAL_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/layout
+
 # Everything that a landing must pass, at full size.
-ci: signoff-function gds check-floorplan check-floorplan-selftest signoff-early equiv-route
+ci: signoff-function gds check-floorplan check-floorplan-selftest reports-selftest reset-sim \
+    signoff-early equiv-route scan-shift signoff-layout
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# Every stage is rebuilt from the committed files and the project's own
+# checks run before the whole sign-off run, whose verdict is the last line.
+SIGNOFF_DIR = build/signoff/tmap
+
+signoff: gds check-floorplan reset-sim scan-shift latency reports equiv-route
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)
+
+# The same run, renewing runs/signoff.csv. CI cannot record.
+signoff-record: gds check-floorplan reset-sim scan-shift latency reports equiv-route
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)
 
 # ==============================================================================
 # Cleaning
