@@ -29,7 +29,7 @@ layout_run = env SYNTH_NETLIST=$(SYNTH_DIR)/tmap.v FUNC_SDC=$(FUNC_SDC) $(if $(2
 # Pictures
 # ==============================================================================
 
-# $(call picture_run,DEF,PNG,LOG)
-picture_run = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
-              openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(3) 2>&1 \
+# $(call picture_run,DEF,PNG,LOG[,SCRIPT])
+picture_run = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_REPORT=$(basename $(3)).rpt \
+              openroad -threads $(THREADS) -no_splash -exit $(or $(4),flow/picture.tcl) > $(3) 2>&1 \
               || { tail -20 $(3); exit 1; }
