@@ -29,7 +29,7 @@ FLOW_FILES = flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
 synth:     $(SYNTH_DIR)/tmap.v
 floorplan: $(PLACE_DIR)/2_scan.odb
 place:     $(PLACE_DIR)/3_place.odb
-picture:   doc/layout.png
+picture:   doc/layout.png doc/congestion.png
 
 # ==============================================================================
 # Content hashes
@@ -80,6 +80,15 @@ $(PLACE_DIR)/picture.sha: $(PLACE_DIR)/3_place.odb FORCE
 
 doc/layout.png: $(PLACE_DIR)/picture.sha
 	$(call picture_run,$(PLACE_DIR)/3_place.def,$@,$(PLACE_DIR)/picture.log)
+
+# The congestion map routes the final netlist globally again in the open
+# tools, which read the DEF only.
+$(FINAL_DIR)/congestion.sha: $(FINAL_DIR)/6_final.odb FORCE
+	$(call hash_inputs,$(call picture_run,$(FINAL_DIR)/6_final.def,doc/congestion.png,$(FINAL_DIR)/congestion.log,flow/congestion.tcl),\
+	  $(FINAL_DIR)/6_final.def flow/settings.tcl flow/congestion.tcl)
+
+doc/congestion.png: $(FINAL_DIR)/congestion.sha
+	$(call picture_run,$(FINAL_DIR)/6_final.def,$@,$(FINAL_DIR)/congestion.log,flow/congestion.tcl)
 
 # ==============================================================================
 # Clock tree, routing and GDS
