@@ -65,7 +65,9 @@
       "+test=resets",
       "+test=table",
       "+test=underrun",
-      "+test=review"
+      "+test=review",
+      "+test=registers",
+      "+test=boundary"
     ]
   },
   "spec": "doc/specification.rst",

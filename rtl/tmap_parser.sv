@@ -259,8 +259,10 @@ module tmap_parser
         end
       end
 
+      // An abort restarts the BCC transpose, so it waits until the last
+      // row of the user before has drained to the banks.
       USER_WAIT: begin
-        if (head_valid) begin
+        if (head_valid && !row_valid && bcc_pending == 3'd0) begin
           if (head.first && !first_user) begin
             mismatch = 1'b1;
             abort    = 1'b1;
@@ -268,7 +270,7 @@ module tmap_parser
             mismatch = 1'b1;
             abort    = 1'b1;
             pop      = 1'b1;
-          end else if (!row_valid && bcc_pending == 3'd0) begin
+          end else begin
             setup_start = 1'b1;
           end
         end

@@ -35,6 +35,7 @@ package tmap_model_pkg;
   localparam bit [11:0] REG_ERROR  = 12'h00C;
   localparam bit [11:0] REG_PILOT  = 12'h010;
   localparam bit [11:0] REG_WSTALL = 12'h014;
+  localparam bit [11:0] REG_WWAIT  = 12'h018;
   localparam bit [11:0] REG_ENTRY  = 12'h100;
 
   localparam bit [31:0] ID_VALUE = 32'h544D_0100;

@@ -229,6 +229,7 @@ module tmap_tb;
   bit [31:0] response_data;
   bit [1:0]  response_code;
   bit        axil_lost;
+  int        response_delay = 0;
 
   function automatic bit axil_abort();
     return !cfg_rst_n;
@@ -236,19 +237,22 @@ module tmap_tb;
 
   // address and data together, as the slave takes them in one cycle
   task automatic serve_write();
-    bit address_done;
-    bit data_done;
-    int waited;
+    bit         address_done;
+    bit         data_done;
+    int         waited;
+    int         delay_left;
+    bit [1:0]   first_resp;
 
     s_axil_awaddr  = request_address;
     s_axil_awvalid = 1'b1;
     s_axil_wdata   = request_data;
     s_axil_wstrb   = request_strobe;
     s_axil_wvalid  = 1'b1;
-    s_axil_bready  = 1'b1;
+    s_axil_bready  = (response_delay == 0);
     address_done   = 0;
     data_done      = 0;
     waited         = 0;
+    delay_left     = response_delay;
     response_code  = 2'bxx;
 
     while (!(address_done && data_done)) begin
@@ -277,7 +281,17 @@ module tmap_tb;
         axil_lost = 1;
         break;
       end
-      if (s_axil_bvalid) begin
+      // bready held low for response_delay steps, with bresp stable
+      if (s_axil_bvalid && delay_left > 0) begin
+        if (delay_left == response_delay)
+          first_resp = s_axil_bresp;
+        else if (s_axil_bresp !== first_resp)
+          fail($sformatf("bresp of 0x%03h changed while bready was low", request_address));
+        delay_left--;
+      end else if (s_axil_bvalid) begin
+        if (response_delay > 0 && s_axil_bresp !== first_resp)
+          fail($sformatf("bresp of 0x%03h changed while bready was low", request_address));
+        s_axil_bready = 1'b1;
         response_code = s_axil_bresp;
         cfg_step();
         break;
@@ -295,14 +309,17 @@ module tmap_tb;
   endtask
 
   task automatic serve_read();
-    bit address_done;
-    int waited;
+    bit        address_done;
+    int        waited;
+    int        delay_left;
+    bit [31:0] first_data;
 
     s_axil_araddr  = request_address;
     s_axil_arvalid = 1'b1;
-    s_axil_rready  = 1'b1;
+    s_axil_rready  = (response_delay == 0);
     address_done   = 0;
     waited         = 0;
+    delay_left     = response_delay;
     response_data  = 'x;
 
     forever begin
@@ -310,7 +327,17 @@ module tmap_tb;
         axil_lost = 1;
         break;
       end
-      if (address_done && s_axil_rvalid) begin
+      // rready held low for response_delay steps, with rdata stable
+      if (address_done && s_axil_rvalid && delay_left > 0) begin
+        if (delay_left == response_delay)
+          first_data = s_axil_rdata;
+        else if (s_axil_rdata !== first_data)
+          fail($sformatf("rdata of 0x%03h changed while rready was low", request_address));
+        delay_left--;
+      end else if (address_done && s_axil_rvalid) begin
+        if (response_delay > 0 && s_axil_rdata !== first_data)
+          fail($sformatf("rdata of 0x%03h changed while rready was low", request_address));
+        s_axil_rready = 1'b1;
         response_data = s_axil_rdata;
         if (s_axil_rresp != RESP_OKAY)
           fail($sformatf("read of 0x%03h answered %b", request_address, s_axil_rresp));
@@ -725,6 +752,36 @@ module tmap_tb;
     read_expect(REG_STATUS, 32'hFFFF_0000, {16'(symbols_since_reset), 16'h0}, where);
   endtask
 
+  // WSTALL counts at most one a cycle from the end of the core reset and
+  // never falls until the next one.
+  longint core_release_cycle = 0;
+  int     wstall_last        = 0;
+
+  task automatic check_wstall(string where);
+    bit [31:0] data;
+    longint    elapsed;
+    axil_read(REG_WSTALL, data);
+    if (axil_lost)
+      return;
+    elapsed = core_cycle - core_release_cycle;
+    if (data[31:16] != 16'h0)
+      fail($sformatf("%s: WSTALL reads 0x%08h, its upper half is not zero", where, data));
+    if (int'(data[15:0]) < wstall_last)
+      fail($sformatf("%s: WSTALL fell from %0d to %0d without a core reset", where, wstall_last, data[15:0]));
+    if (longint'(data[15:0]) > elapsed)
+      fail($sformatf("%s: WSTALL is %0d, %0d cycles after the core reset", where, data[15:0], elapsed));
+    wstall_last = int'(data[15:0]);
+  endtask
+
+  task automatic write_strobed(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, bit [1:0] expected);
+    bit [1:0] resp;
+    axil_write(address, data, resp, strobe);
+    if (axil_lost)
+      fail($sformatf("write to 0x%03h was lost", address));
+    else if (resp != expected)
+      fail($sformatf("write to 0x%03h with strobes %b answered %b, expected %b", address, strobe, resp, expected));
+  endtask
+
   // ===========================================================================
   // Resets
   // ===========================================================================
@@ -749,6 +806,8 @@ module tmap_tb;
   endtask
 
   function automatic void after_core_reset();
+    core_release_cycle = core_cycle;
+    wstall_last        = 0;
     expected_queue.delete();
     current             = null;
     symbols_since_reset = 0;
@@ -929,6 +988,19 @@ module tmap_tb;
     strobe_next();
     wait_output();
     read_expect(REG_ENTRY, 32'hFFFF_FFFF, entry_word_a(second[0]), "shadow after core reset");
+
+    // an ERROR clear during a long core reset is held until it ends
+    fork
+      core_reset(60);
+      begin
+        wait_cycles(20);
+        write_expect(REG_ERROR, 32'h7F, RESP_OKAY);
+        if (core_rst_n === 1'b0)
+          fail("an ERROR write was accepted while the core was in reset");
+      end
+    join
+    book.expected_errors = '0;
+    read_expect(REG_ERROR, 32'h7F, 32'h0, "ERROR after a clear held by the core reset");
 
     // STATUS[1] during a long core reset, and a commit held until it ends
     write_shadow(first, 4);
@@ -1221,6 +1293,38 @@ module tmap_tb;
     check_errors("ERROR[1] for overlapping entries");
     clear_errors();
 
+    // overlaps with every subblock of 2x996 and 4x996 RUs, either one first
+    value    = book.empty_table();
+    value[0] = book.make_entry(6, 1, 4, 2, 2048 + 10);
+    value[1] = book.make_entry(0, 1, 2, 1, 2048 + 500);
+    value[2] = book.make_entry(1, 0, 3, 1, 3072 + 200);
+    value[3] = book.make_entry(3, 1, 5, 2, 100);
+    value[4] = book.make_entry(6, 1, 1, 1, 20);
+    value[5] = book.make_entry(0, 0, 1, 1, 1024 + 40);
+    load_table(value, 14);
+    play("overlaps with 2x996", 1);
+    check_errors("ERROR[1] for overlaps with 2x996");
+    clear_errors();
+
+    value    = book.empty_table();
+    value[0] = book.make_entry(1, 1, 6, 3, 1024 + 600);
+    value[1] = book.make_entry(7, 1, 2, 2, 15);
+    value[2] = book.make_entry(0, 0, 1, 1, 2048 + 300);
+    value[3] = book.make_entry(2, 1, 8, 1, 3072 + 700);
+    load_table(value, 15);
+    play("overlaps with 4x996", 1);
+    check_errors("ERROR[1] for overlaps with 4x996");
+    clear_errors();
+
+    value    = book.empty_table();
+    value[0] = book.make_entry(7, 1, 3, 1, 5);
+    value[1] = book.make_entry(0, 0, 1, 1, 3072 + 980);
+    value[2] = book.make_entry(0, 1, 1, 1, 3072 + 990);
+    load_table(value, 16);
+    play("4x996 first", 1);
+    check_errors("ERROR[1] for a 4x996 RU first");
+    clear_errors();
+
     // a region that passes word 127 of its half
     value    = book.empty_table();
     value[0] = book.make_entry(5, 1, 3, 1, 12);
@@ -1240,6 +1344,13 @@ module tmap_tb;
     mismatch_case("beat for a closed user", 3);
     mismatch_case("beat of another user", 4);
     mismatch_case("beat after a complete symbol", 5);
+
+    // A mismatch right after a core reset flushes every gather. The users of
+    // this case stay in the lower half, so the upper banks' gathers flush
+    // from their reset state.
+    core_reset(4);
+    settle();
+    mismatch_case("early tlast after a core reset", 0);
 
     // first beat while the symbol is incomplete starts the next symbol
     begin
@@ -1268,7 +1379,62 @@ module tmap_tb;
       clear_errors();
     end
 
+    // first beat in place of the whole last user
+    missing_user_case("BCC user last, first beat 200 cycles later", 0, 200);
+    missing_user_case("LDPC user last, first beat at once", 1, 0);
+
     play("after the mismatches", 1);
+    wait_output();
+    check_errors("ERROR at the end");
+  endtask
+
+  // ===========================================================================
+  // Test: user boundary
+  // ===========================================================================
+
+  // A first beat takes the place of the whole last user, right after the
+  // user before it closes or some cycles later. The users that closed must
+  // come out whole.
+  task automatic missing_user_case(string label, bit ldpc_last, int gap);
+    table_t         value;
+    input_symbol    symbol;
+    input_symbol    later;
+    expected_symbol expected;
+
+    value    = book.empty_table();
+    value[0] = book.make_entry(1, 1, 4, 2, 60);
+    value[1] = book.make_entry(0, ldpc_last, 2, 1, 1024 + 200);
+    value[2] = book.make_entry(2, 1, 9, 3, 2048 + 500);
+    load_table(value, 2);
+    symbol   = book.make_symbol(label);
+    expected = book.future[symbol.index];
+    while (symbol.user[symbol.user.size() - 1][3:0] == 4'd2) begin
+      void'(symbol.data.pop_back());
+      void'(symbol.user.pop_back());
+      void'(symbol.last.pop_back());
+    end
+    book.not_compared(expected, 2);
+    queue_symbol(symbol);
+    if (gap > 0)
+      wait_input(symbol, gap);
+    later = book.make_symbol({label, ", next symbol"});
+    queue_symbol(later);
+    wait_input(later);
+    wait_output();
+    strobe_next();
+    wait_output();
+    strobe_next();
+    book.expected_errors[ERR_BITS] = 1;
+    check_errors({"ERROR after ", label});
+    clear_errors();
+  endtask
+
+  // The parser loses the last tone of a BCC user that closed just before the
+  // first beat, so this run stays out of the run list until that is mended.
+  task automatic test_boundary();
+    for (int k = 0; k < 4; k++)
+      missing_user_case($sformatf("BCC user last, first beat at once, case %0d", k), 0, 0);
+    play("after the user boundary cases", 1);
     wait_output();
     check_errors("ERROR at the end");
   endtask
@@ -1370,6 +1536,61 @@ module tmap_tb;
     check_errors("ERROR[5] after a dropped strobe");
     clear_errors();
     check_symbol_count("STATUS symbol count");
+
+    // a dropped strobe behind a zero symbol, its symbol written or still arriving
+    value    = book.empty_table();
+    value[0] = book.make_entry(4, 1, 7, 4, 1024 + 20);
+    value[1] = book.make_entry(0, 0, 2, 1, 3072 + 44);
+    load_table(value, 30);
+    play("before a drop behind a zero symbol", 1);
+    wait_output();
+    dropped_behind_zero("written", 1);
+    dropped_behind_zero("arriving", 0);
+    check_errors("ERROR[4] and [5] after drops behind zero symbols");
+    clear_errors();
+    check_symbol_count("STATUS symbol count");
+  endtask
+
+  // An underrun sends a zero symbol while its own input arrives later. A
+  // strobe held and one dropped behind it then meet the dropped strobe's
+  // symbol fully written or still arriving. The output is stalled near the
+  // end of the zero symbol, and the dropped symbol's input is queued there
+  // when it must still be arriving.
+  task automatic dropped_behind_zero(string label, bit written);
+    input_symbol consumed;
+    input_symbol held;
+    input_symbol dropped;
+
+    strobe_next(1);
+    consumed = book.make_symbol({label, ": consumed by an underrun"});
+    held     = book.make_symbol({label, ": held"});
+    dropped  = book.make_symbol({label, ": dropped"});
+    queue_symbol(consumed);
+    queue_symbol(held);
+    if (written)
+      queue_symbol(dropped);
+    wait_cycles(10);
+    strobe_next();
+    wait_cycles(10);
+    strobe_dropped();
+
+    while (current == null || beat_index < TONES - 200)
+      @(negedge core_clk);
+    ready_percent = 0;
+    if (written) begin
+      wait_input(dropped);
+    end else begin
+      queue_symbol(dropped);
+      while (!dropped.started)
+        @(negedge core_clk);
+      wait_cycles(20);
+      if (dropped.done)
+        $display("%s: the dropped symbol was complete before the zero symbol ended", label);
+    end
+    ready_percent = 100;
+    wait_output();
+    play({label, ": after the drop"}, 1);
+    wait_output();
   endtask
 
   // ===========================================================================
@@ -1441,6 +1662,51 @@ module tmap_tb;
     wait_output();
     check_errors("no ERROR[3] after realignment");
 
+    // pilot offsets 126, which wraps the pilot index, and 127, which acts as 0
+    value    = book.empty_table();
+    value[0] = book.make_entry(3, 1, 4, 2, 100);
+    value[1] = book.make_entry(5, 1, 2, 1, 2048 + 12);
+    value[2] = book.make_entry(0, 0, 0, 1, 1024 + 77);
+    load_table(value, 126);
+    play("pilot offset 126", 2);
+    load_table(value, 127);
+    play("pilot offset 127", 1);
+    wait_output();
+
+    // A commit taken by the second of two symbols that are both written
+    // before their strobes. The second starts a PPDU at n = 0 while the
+    // first is read, once in each parity.
+    for (int k = 0; k < 2; k++) begin
+      input_symbol older;
+      input_symbol fresh;
+      load_table(book.random_table(5, 5), 50 + k);
+      play("before a late commit", 1 + k);
+      wait_output();
+      older = book.make_symbol($sformatf("older table, round %0d", k));
+      queue_symbol(older);
+      write_shadow(newer, 70 + k);
+      commit();
+      fresh = book.make_symbol($sformatf("late commit, round %0d", k));
+      queue_symbol(fresh);
+      wait_input(fresh);
+      wait_output();
+      strobe_next();
+      wait_output();
+      strobe_next();
+      wait_output();
+    end
+    check_errors("ERROR after the late commits");
+    clear_errors();
+
+    // adjacent 26-tone RUs of one and eight streams, so that two lanes meet
+    // on one bank at every boundary
+    value = book.empty_table();
+    for (int e = 0; e < ENTRIES; e++)
+      value[e] = book.make_entry(0, 1, 4 + e % 8, (e % 2 == 0) ? 1 : 8, 2048 + 26 * e);
+    load_table(value, 9);
+    play("adjacent one- and eight-stream RUs", 2);
+    wait_output();
+
     // a late small RU behind fifteen four-stream BCC RUs is not held up
     value = book.empty_table();
     for (int e = 0; e < 15; e++)
@@ -1458,6 +1724,12 @@ module tmap_tb;
     core_reset(4);
     settle();
     read_expect(REG_WSTALL, 32'hFFFF, 32'h0, "WSTALL after a core reset");
+    value    = book.empty_table();
+    value[0] = book.make_entry(5, 1, 9, 4, 1024 + 3);
+    load_table(value, 8);
+    play("WSTALL", 1);
+    wait_output();
+    check_wstall("WSTALL after one symbol");
 
     // a strobe in the first cycle after a core reset is an underrun
     clear_errors();
@@ -1472,6 +1744,97 @@ module tmap_tb;
     wait_output();
     check_errors("ERROR[4] for a strobe after the core reset");
     clear_errors();
+  endtask
+
+  // ===========================================================================
+  // Test: registers
+  // ===========================================================================
+
+  localparam bit [31:0] ENTRY_A_BITS = 32'hCF77_0FFF;
+  localparam bit [31:0] ENTRY_B_BITS = 32'h0000_0FFF;
+
+  task automatic test_registers();
+    table_t    value;
+    int        z;
+    bit [11:0] unmapped [6] = '{12'h01C, 12'h020, 12'h0FC, 12'h180, 12'h7F8, 12'hFFC};
+
+    // every byte strobe pattern on both words of an entry, with slow responses
+    response_delay = 2;
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      for (int word = 0; word < 2; word++) begin
+        bit [11:0] address;
+        bit [31:0] old_word;
+        bit [31:0] new_word;
+        bit [31:0] expected;
+        address = REG_ENTRY + 12'(8 * strobe + 4 * word);
+        old_word = $urandom;
+        new_word = $urandom;
+        write_strobed(address, old_word, 4'hF, RESP_OKAY);
+        write_strobed(address, new_word, 4'(strobe), RESP_OKAY);
+        for (int b = 0; b < 4; b++)
+          expected[8 * b +: 8] = strobe[b] ? new_word[8 * b +: 8] : old_word[8 * b +: 8];
+        expected &= word ? ENTRY_B_BITS : ENTRY_A_BITS;
+        read_expect(address, 32'hFFFF_FFFF, expected,
+                    $sformatf("entry %0d word %0d after strobes %b", strobe, word, 4'(strobe)));
+      end
+    end
+
+    // PILOT, and the byte offset of an address
+    write_strobed(REG_PILOT, 32'h55, 4'h1, RESP_OKAY);
+    write_strobed(REG_PILOT, 32'h2A, 4'hE, RESP_OKAY);
+    read_expect(REG_PILOT, 32'hFFFF_FFFF, 32'h55, "PILOT after a write without strobe 0");
+    write_strobed(REG_PILOT + 12'd3, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_expect(REG_PILOT + 12'd2, 32'hFFFF_FFFF, 32'h7F, "PILOT at a byte offset");
+    write_strobed(REG_ENTRY + 12'd17, 32'h8123_0456, 4'hF, RESP_OKAY);
+    read_expect(REG_ENTRY + 12'd18, 32'hFFFF_FFFF, 32'h8123_0456 & ENTRY_A_BITS, "ENTRY_A(2) at a byte offset");
+
+    // read-only and unmapped addresses ignore writes
+    response_delay = 0;
+    foreach (unmapped[i]) begin
+      write_strobed(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+      read_expect(unmapped[i], 32'hFFFF_FFFF, 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
+    end
+    write_strobed(REG_ID, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    write_strobed(REG_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    write_strobed(REG_WSTALL, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    write_strobed(REG_WWAIT, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    read_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
+    read_expect(REG_WSTALL, 32'hFFFF_FFFF, 32'h0, "WSTALL after a write");
+    read_expect(REG_WWAIT, 32'hFFFF_FFFF, 32'h0, "WWAIT after a write");
+
+    // COMMIT writes without bit 0 or without its strobe do nothing
+    write_strobed(REG_COMMIT, 32'hFFFF_FFFE, 4'hF, RESP_OKAY);
+    write_strobed(REG_COMMIT, 32'h1, 4'hE, RESP_OKAY);
+    read_expect(REG_STATUS, 32'h1, 32'h0, "STATUS[0] after COMMIT writes that do not commit");
+
+    // a table written one byte at a time, committed and sent
+    value = book.random_table(8, 7);
+    z     = $urandom_range(0, 126);
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < 4; b++) begin
+        write_strobed(REG_ENTRY + 12'(8 * e), entry_word_a(value[e]), 4'(1 << b), RESP_OKAY);
+        write_strobed(REG_ENTRY + 12'(8 * e + 4), entry_word_b(value[e]), 4'(1 << b), RESP_OKAY);
+      end
+    end
+    write_strobed(REG_PILOT, 32'(z), 4'h1, RESP_OKAY);
+    book.shadow_table = value;
+    book.shadow_z     = z;
+    commit();
+
+    // the shadow is locked until a symbol takes the commit
+    write_strobed(REG_PILOT, 32'h11, 4'hF, RESP_SLVERR);
+    write_strobed(REG_ENTRY + 12'd4, 32'h0, 4'hF, RESP_SLVERR);
+    read_expect(REG_PILOT, 32'hFFFF_FFFF, 32'(z), "PILOT after a refused write");
+    read_expect(REG_ENTRY + 12'd4, 32'hFFFF_FFFF, entry_word_b(value[0]), "ENTRY_B(0) after a refused write");
+    response_delay = 3;
+    play("table written by bytes", 2);
+    wait_output();
+    read_expect(REG_STATUS, 32'h1, 32'h0, "STATUS[0] after the load");
+    read_expect(REG_WWAIT, 32'hFFFF_FFFF, 32'h0, "WWAIT when idle");
+    response_delay = 0;
+    check_errors("ERROR after the register test");
+    check_symbol_count("STATUS symbol count");
   endtask
 
   // ===========================================================================
@@ -1508,6 +1871,7 @@ module tmap_tb;
     #(half_ps / 2);
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
+    core_release_cycle = core_cycle;
     settle();
     read_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     read_expect(REG_STATUS, 32'hFFFF_000F, 32'h0, "STATUS after reset");
@@ -1522,10 +1886,13 @@ module tmap_tb;
       "table":        test_table();
       "underrun":     test_underrun();
       "review":       test_review();
+      "registers":    test_registers();
+      "boundary":     test_boundary();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_output();
+    check_wstall("WSTALL at the end");
     finish_bench();
   end
 
