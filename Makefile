@@ -195,6 +195,11 @@ signoff-function:
 signoff-early: $(PLACE_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def --out build/signoff/early
 
+# Each equivalence job waits for the netlist that it proves.
+equiv-synth: $(SYNTH_DIR)/tmap.v
+equiv-place: $(PLACE_DIR)/3_place.odb
+equiv-route: $(FINAL_DIR)/6_final.odb
+
 # Constraints, macros, supplies, routing and slack of the routed design. Any
 # miss that signoff/pending does not list fails it.
 LAYOUT_CHECKS = constrained,sdc,exceptions,macros,grid,routing,slack
