@@ -588,27 +588,37 @@ ERROR bit   Condition
 13.1 Outline
 ------------
 
-The outline is set at RTL freeze from a starting utilisation of 62%,
+The outline is fixed at RTL freeze from a starting utilisation of 62%,
 counted as standard cells of the synthesised netlist with scan plus macros,
-over the core. Until the first synthesis the estimate below is used.
+over the core, at an aspect ratio of 1.2 to 1. The scan share is the area
+that the scan flops add over the plain flops that they replace. The figures
+below come from the synthesised netlist of the frozen RTL. The outline is
+set in the flow settings, and the floorplan stage repeats the derivation in
+its report.
 
-==========================  ===========================================
+==========================  ==================================================
 Item                        Value
-==========================  ===========================================
-Standard cells              about 11,500 um2
-One macro                   33.25 x 84 um = 2,793 um2
-Sixteen macros              44,688 um2
-Cells and macros            56,188 um2
-Core at 62%                 56,188 / 0.62 = 90,626 um2
-Width at 1.2:1              sqrt(90,626 x 1.2) = 329.8 um, set to 330 um
-Height                      329.8 / 1.2 = 274.8 um, set to 275.4 um
-                            (1,020 rows of 0.27 um)
-Core                        330 x 275.4 um = 90,882 um2
-Macro share of the core     44,688 / 90,882 = 49%
-==========================  ===========================================
+==========================  ==================================================
+Standard cells              9,776.4 um2 (synthesised netlist)
+Scan flops, added area      1,145.8 um2 (15,718 flops)
+Sixteen macros              16 x 33.25 x 84 um = 44,688.0 um2
+Cells and macros            55,610.2 um2
+Core at 62%                 55,610.2 / 0.62 = 89,693.9 um2
+Width at 1.2 : 1            sqrt(89,693.9 x 1.2) = 328.07 um, set to 328.104 um
+                            (6,076 sites of 0.054 um)
+Height                      328.104 / 1.2 = 273.42 um, set to 273.51 um
+                            (1,013 rows of 0.27 um)
+Core                        328.104 x 273.51 um = 89,739.7 um2
+Utilisation                 55,610.2 / 89,739.7 = 62.0%
+Macro share of the core     44,688 / 89,739.7 = 49.8%
+Die                         the core and a margin of 8 rows (2.16 um) all round,
+                            332.424 x 277.830 um
+==========================  ==================================================
 
-The macros take about half of the core, not three fifths. The outline is
-recomputed from the first synthesised cell area and frozen at RTL freeze.
+The macros take half of the core. RTL freeze was declared at the commit
+that mended the parser's abort after a BCC user (c35701b). Later RTL changes
+need a reason from a report, a review or a failing test, and keep this
+outline.
 
 13.2 Regions
 ------------
@@ -696,8 +706,9 @@ and column, so the nearest bumps of one rail are 45.8 um apart. Columns stand
 at x = 17.66 + 32.4 i um (i = 0 to 9) and rows at y = 18.36 + 32.4 j um
 (j = 0 to 7) in the die, VDD where i + j is even. Each pad lies between a VSS
 and a VDD strap and feeds its own rail at three points on its strap, at its
-centre and 6 um north and south of it. The positions are stated for the planned
-330 x 275 um core and are redone when the outline is frozen.
+centre and 6 um north and south of it. All 80 bumps of these ten columns and
+eight rows lie over the frozen die of 332.424 x 277.830 um, and no further
+row or column fits on it.
 
 The estimated power at the typical corner is 64 to 80 mW for the SRAMs
 (3 mW each plus their clock energy of 1.345 pJ an edge, gated) and 40 to

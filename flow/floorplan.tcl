@@ -50,9 +50,13 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area   [expr {($cell_area + $scan_area + $macro_area) / $target_utilisation}]
-set core_width  [snap_up [expr {sqrt($core_area * $aspect_ratio)}] $site_width 0.0]
-set core_height [snap_up [expr {$core_width / $aspect_ratio}] $row_height 0.0]
+# The outline was derived at RTL freeze from the target utilisation and
+# aspect ratio and is fixed since. The derivation is repeated for the report.
+set derived_area   [expr {($cell_area + $scan_area + $macro_area) / $target_utilisation}]
+set derived_width  [snap_up [expr {sqrt($derived_area * $aspect_ratio)}] $site_width 0.0]
+set derived_height [snap_up [expr {$derived_width / $aspect_ratio}] $row_height 0.0]
+set core_width     $frozen_core_width
+set core_height    $frozen_core_height
 
 # The margin holds the pins and is a whole number of rows and sites.
 set core_margin [expr {8 * $row_height}]
@@ -252,6 +256,8 @@ puts $report [format "%-24s %12d"   flops               $flop_count]
 puts $report [format "%-24s %12.1f" macro_area_um2      $macro_area]
 puts $report [format "%-24s %12.3f" core_width_um       $core_width]
 puts $report [format "%-24s %12.3f" core_height_um      $core_height]
+puts $report [format "%-24s %12.3f" derived_width_um    $derived_width]
+puts $report [format "%-24s %12.3f" derived_height_um   $derived_height]
 puts $report [format "%-24s %12.1f" utilisation_pct     [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "%-24s %12.3f" pair_width_um       $pair_width]
 puts $report [format "%-24s %12.3f" channel_width_um    $channel_width]

@@ -60,6 +60,10 @@ set synth_effort   medium
 set target_utilisation 0.62
 set aspect_ratio       1.2
 
+# Core outline in um, frozen at RTL freeze (specification, section 13.1).
+set frozen_core_width  328.104
+set frozen_core_height 273.51
+
 # Strips round the macro column pairs, in um.
 set west_strip_width   27.0
 set east_strip_width   40.0

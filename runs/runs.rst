@@ -18,16 +18,17 @@ Hold, overflow and DRC counts stand as "not run" until the stage that
 measures them exists. Area is the standard-cell area of the synthesised
 netlist plus the scan flops' extra area, without the macros.
 
-====  ========  ======  =========  ==========  =======  =======  ========  =======  =======  =========
-Run   Commit    LANES   Stage      Cells       WNS ps   TNS ps   Hold ps   Overflow DRC      Area um2
-====  ========  ======  =========  ==========  =======  =======  ========  =======  =======  =========
-r01   0ec8b87   4       placement  90,627      -181.9   -9,470   not run   not run  not run  11,741
-r02   fa65114   2       placement  73,457      +4.2     0        not run   not run  not run  10,945
-r03   6efc96b   2       placement  72,702      +9.3     0        not run   not run  not run  10,945
-r04   6368ac8   2       GDS        77,763      +8.0     0        +9.5      0        0        11,994
-r05   aab7fa1   2       GDS        78,106      -23.9    -139     +10.1     0        0        10,874
-r06   668701b   2       GDS        79,098      +7.9     0        +9.7      0        0        10,874
-====  ========  ======  =========  ==========  =======  =======  ========  =======  =======  =========
+===  =======  =====  =========  ======  ======  ======  =======  ========  =======  ========
+Run  Commit   LANES  Stage      Cells   WNS ps  TNS ps  Hold ps  Overflow  DRC      Area um2
+===  =======  =====  =========  ======  ======  ======  =======  ========  =======  ========
+r01  0ec8b87  4      placement  90,627  -181.9  -9,470  not run  not run   not run  11,741
+r02  fa65114  2      placement  73,457  +4.2    0       not run  not run   not run  10,945
+r03  6efc96b  2      placement  72,702  +9.3    0       not run  not run   not run  10,945
+r04  6368ac8  2      GDS        77,763  +8.0    0       +9.5     0         0        11,994
+r05  aab7fa1  2      GDS        78,106  -23.9   -139    +10.1    0         0        10,874
+r06  668701b  2      GDS        79,098  +7.9    0       +9.7     0         0        10,874
+r07  c0edbac  2      GDS        78,333  +12.6   0       +9.8     0         0        10,922
+===  =======  =====  =========  ======  ======  ======  =======  ========  =======  ========
 
 2 Records
 =========
@@ -41,3 +42,4 @@ that followed.
 * Run r05: scan_en slew repair and an SRAM read miss (flow figures, not a
   sign-off run).
 * Run r06: repeaters on long nets, setup met.
+* Run r07: whole sign-off run at RTL freeze.

@@ -132,10 +132,10 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # pitch, VSS centred 2.0 um and VDD 7.4 um east of the core origin, and every
 # pad is centred between a VSS and a VDD strap, 2.7 um from each. A pad feeds
 # its rail at three points on its own strap, at its centre and 6 um north and
-# south of it. The grid below is for the planned 330 x 275 um core at
-# (2.16, 2.16) um in the die. Columns stand at x = 17.66 + 32.4 i (i = 0 to 9)
-# and rows at y = 18.36 + 32.4 j (j = 0 to 7), VDD where i + j is even. The
-# list is redone when the outline is fixed at RTL freeze.
+# south of it. The core of 328.104 x 273.51 um, frozen at RTL freeze, stands
+# at (2.16, 2.16) um in the die. Columns stand at x = 17.66 + 32.4 i (i = 0
+# to 9) and rows at y = 18.36 + 32.4 j (j = 0 to 7), VDD where i + j is even,
+# which are all the bumps over the die.
 [power]
 sources.VDD = [
   # row 0
