@@ -691,12 +691,16 @@ Layer   Direction   Use                                   Width, pitch
 ======  ==========  ====================================  ==================
 M1, M2  horizontal  rails on every row                    0.018 um, 0.54 um
 M4      horizontal  macro power pins (in the macro)       as the macro
-M5      vertical    straps over cells and macros          0.12 um, 5.4 um
+M5      vertical    straps over cells and macros          0.12 um, 2.7 um
 M6      horizontal  straps over cells and macros          0.288 um, 5.4 um
 M7      vertical    straps                                0.544 um, 10.8 um
 M8      horizontal  mesh                                  1.6 um, 10.8 um
 M9      vertical    mesh and supply pins                  1.6 um, 10.8 um
 ======  ==========  ====================================  ==================
+
+The M5 straps stand at half the M6 pitch. A row that ends at a macro's halo
+is fed only through the last M5 strap before its end, and at a 5.4 um pitch a
+clock buffer at such an end saw 2.32% of VSS drop in run r07.
 
 The block's supply pins are its M9 straps, VSS centred 2.0 um and VDD 7.4 um
 east of the core origin in every 10.8 um pitch. The IR-drop run feeds them at

@@ -18,8 +18,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Straps over cells and macros alike.
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.4 -offset 0.300
+# Straps over cells and macros alike. M5 runs at half the pitch of M6,
+# because a row that ends at a macro's halo is fed only from the last M5
+# strap before it, and at 5.4 um a clock buffer at such an end saw 2.3% of
+# VSS drop.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.000
