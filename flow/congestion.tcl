@@ -35,7 +35,7 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -congestion_report_file $::env(PICTURE_REPORT)
+global_route -congestion_report_file $::env(PICTURE_REPORT) -verbose
 
 # ==============================================================================
 # Picture

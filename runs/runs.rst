@@ -28,6 +28,7 @@ r04  6368ac8  2      GDS        77,763  +8.0    0       +9.5     0         0    
 r05  aab7fa1  2      GDS        78,106  -23.9   -139    +10.1    0         0        10,874
 r06  668701b  2      GDS        79,098  +7.9    0       +9.7     0         0        10,874
 r07  c0edbac  2      GDS        78,333  +12.6   0       +9.8     0         0        10,922
+r08  ed686cf  2      GDS        80,335  +13.1   0       +9.6     0         0        10,922
 ===  =======  =====  =========  ======  ======  ======  =======  ========  =======  ========
 
 2 Records
@@ -43,3 +44,4 @@ that followed.
   sign-off run).
 * Run r06: repeaters on long nets, setup met.
 * Run r07: whole sign-off run at RTL freeze.
+* Run r08: M5 straps at 2.7 um, whole sign-off passes.

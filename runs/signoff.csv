@@ -1,15 +1,15 @@
 name,figure,value
 tmap,bench_symbol_cycles,15925
-tmap,cell_area_um2,12049.6
+tmap,cell_area_um2,12231.4
 tmap,core_area_um2,89739.7
 tmap,die_area_um2,92357.4
 tmap,excepted_endpoints,8
 tmap,exceptions,6
-tmap,hold_slack_ns,0.009815
+tmap,hold_slack_ns,0.009639
 tmap,max_delays_ns,0.4
 tmap,period_ns,0.6779
-tmap,power_mw,95.4365
-tmap,setup_slack_ns,0.012602
+tmap,power_mw,95.5881
+tmap,setup_slack_ns,0.013103
 tmap,synth_cells,64734
 tmap,timed_endpoints,70058
-tmap,wire_length_um,1.04385e+06
+tmap,wire_length_um,1.06205e+06
