@@ -653,6 +653,13 @@ streams 4 to 7, used only by RUs of five or more streams, the outer tiers. The
 middle tier of pair M holds no macro, which leaves exactly 16 slots and puts
 the hub within about 150 um of every bank's pins.
 
+No placement fence is set, so the regions above guide the pin and macro
+plan but bind no cell. In the placed design of run r08 the read crossbar
+stands at the south edge of pair M, towards the QAM mappers and the east
+strip, and the table and the walker take the hub. Fences that held the hub units in the middle tier of pair M
+cost 98 to 366 ps of setup at placement (run r06), because the slot select
+of the QAM mappers follows the crossbar in the same cycle.
+
 The macro pins are on one edge, on M4. The west column of a pair is placed MY
 and the east column R0, so both face their channel. Macros stay in R0 or MY.
 Read data from the outer pairs crosses over the macros on M5 to M7, which the
