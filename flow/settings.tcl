@@ -139,8 +139,8 @@ set cfg_delay_buffer BUFx4_ASAP7_75t_L
 set clock_max_slew   50
 set clock_max_skew   25
 
-# Mean arrival of cfg_clk against core_clk at the fast corner, in ps, about
-# half the delay of one delay buffer.
+# Mean arrival of cfg_clk against core_clk at either corner, in ps. A delay
+# buffer takes 13 ps at the fast corner and 23 ps at the slow one.
 set cfg_balance_tolerance 7
 
 # The SRAM clock pins lead the channel registers by this much, in ps.

@@ -210,6 +210,37 @@ foreach clock $clock_names {
 }
 
 # ==============================================================================
+# Paths across the clocks and at the SRAMs
+# ==============================================================================
+
+# Worst slack of each group at each corner. The report judges none of them,
+# but a group without a path means a lost constraint and fails.
+set srams [get_cells -quiet -filter "is_memory == true || is_macro == true" *]
+set sram_inputs  [get_pins -quiet -of_objects $srams -filter "direction == input && is_clock == false"]
+set sram_outputs [get_pins -quiet -of_objects $srams -filter "direction == output"]
+set path_groups [list \
+  "core_clk to cfg_clk" [list -from [get_clocks core_clk] -to [get_clocks cfg_clk]] \
+  "cfg_clk to core_clk" [list -from [get_clocks cfg_clk] -to [get_clocks core_clk]] \
+  "to SRAM inputs"      [list -to $sram_inputs] \
+  "from SRAM outputs"   [list -through $sram_outputs]]
+
+set slacks {}
+foreach {group arguments} $path_groups {
+  foreach corner $corner_names {
+    foreach check {max min} {
+      set path [find_timing_paths {*}$arguments -path_delay $check -corner $corner]
+      if {![llength $path]} {
+        incr missing
+        puts stderr "clock_report: no $check path for $group at the $corner corner"
+        lappend slacks [list $group $corner $check ""]
+        continue
+      }
+      lappend slacks [list $group $corner $check [get_property [lindex $path 0] slack]]
+    }
+  }
+}
+
+# ==============================================================================
 # Report
 # ==============================================================================
 
@@ -249,6 +280,22 @@ puts $report [format "%-10s %-6s %9s %9s  %-6s %s" clock corner offset bar statu
 foreach offset $offsets {
   lassign $offset clock corner worst bar status pin
   puts $report [format "%-10s %-6s %9s %9s  %-6s %s" $clock $corner [number $worst] [number $bar] $status $pin]
+}
+
+puts $report ""
+puts $report "Worst slack across the clocks and at the SRAM pins, in ps"
+puts $report ""
+puts $report [format "%-20s %-6s %9s %9s" paths corner setup hold]
+set rows_by_key {}
+foreach entry $slacks {
+  lassign $entry group corner check value
+  dict set rows_by_key "$group,$corner" $check $value
+}
+foreach {group arguments} $path_groups {
+  foreach corner $corner_names {
+    set row [dict get $rows_by_key "$group,$corner"]
+    puts $report [format "%-20s %-6s %9s %9s" $group $corner [number [dict get $row max]] [number [dict get $row min]]]
+  }
 }
 
 puts $report ""
