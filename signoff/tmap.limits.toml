@@ -90,3 +90,9 @@ output_ns = [0.0, 0.610]
 [[goal]]
 figure = "bench_symbol_cycles"
 max    = 20060
+
+# outline fixed at RTL freeze: 62% of the frozen netlist's cells, scan flops
+# and macros, 1.2 to 1, a core of 328.104 x 273.51 um inside the pin margin
+[[goal]]
+figure = "die_area_um2"
+max    = 92360
