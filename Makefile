@@ -227,6 +227,30 @@ signoff-record: gds check-floorplan reset-sim scan-shift latency reports equiv-r
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)
 
 # ==============================================================================
+# ECO revision sources
+# ==============================================================================
+
+# The ECO revision is the base RTL and bench with the patches in eco/ applied
+# in name order to a copy. Its design file names the copy's sources.
+ECO_DIR     = build/eco
+ECO_SRC     = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-source
+
+eco-source: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.v) design.json
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new
+	mv $@.new $@
+
+# ==============================================================================
 # Cleaning
 # ==============================================================================
 
