@@ -9,9 +9,11 @@ tmap design review
 1 Result
 ========
 
-The specification was reviewed twice before the RTL, by engineers with no
-part in it, who worked concrete cases through it. Every fault below was shown
-with a failing case and fixed in the specification. No requirement was
+The specification was reviewed twice before the RTL, each time against the
+requirements and the plan alone. Each review worked concrete cases through
+the plan and the requirements step by step, recomputed the budgets, and
+reported a fault only with a failing case. Every fault below was shown with
+such a case and fixed in the specification. No requirement was
 eased. The test column names the testbench run (``+test=NAME``) or the flow
 run that covers the fault. The testbench runs are workload, sizes,
 random_alloc, backpressure, resets, table, underrun and review.
