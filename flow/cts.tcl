@@ -51,6 +51,7 @@ set tree_cells [expr {[instance_count] - $cells_before_tree}]
 # one level above the channel registers, and a clock buffer after it drives
 # the SRAM pin, whose 25 fF an ICGx1 cannot. The SRAM clock then runs through
 # two cells where the channel registers see three, which gives the lead.
+# The bank gate is swapped to a faster gate of the same size.
 set sram_buffer [lindex $clock_buffers 0]
 dict for {bank entry} $banks {
   lassign $entry ram gated_net
@@ -61,6 +62,7 @@ dict for {bank entry} $banks {
     error "no clock gates found for bank $bank"
   }
 
+  $bank_gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
   set tap_net [[$gather_gate findITerm CLK] getNet]
   set gate_clock [$bank_gate findITerm CLK]
   $gate_clock disconnect

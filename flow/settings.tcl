@@ -143,8 +143,10 @@ set clock_max_skew   25
 # buffer takes 13 ps at the fast corner and 23 ps at the slow one.
 set cfg_balance_tolerance 7
 
-# The SRAM clock pins lead the channel registers by this much, in ps.
-set sram_clock_lead  40
+# The bank gate ahead of each SRAM clock pin. The RTL's RVT gate takes 79 ps
+# at the slow corner and left the SRAMs only 33 ps ahead of the registers;
+# the LVT gate of the same size gives them about 50.
+set sram_gate_cell   ICGx1_ASAP7_75t_L
 
 set hold_margin      5
 set setup_margin     10
