@@ -10,6 +10,8 @@ include tb/bench.mk
 include tools/sim.mk
 include tools/reports.mk
 include scripts/reports.mk
+include tools/views.mk
+include scripts/views.mk
 
 FUNC_SDC  ?= constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
