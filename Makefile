@@ -253,6 +253,37 @@ $(ECO_DIR)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.v) d
 	mv $@.new $@
 
 # ==============================================================================
+# ECO revision bench
+# ==============================================================================
+
+ECO_BENCH_DIR = $(ECO_DIR)/bench
+NO_PAUSE_DIR  = $(ECO_DIR)/base_no_pause
+
+.PHONY: eco-bench eco-bench-base-no-pause
+
+# Every run of the bench on the ECO revision, built in the source copy.
+eco-bench: $(ECO_DIR)/design.json
+	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO_BENCH_DIR)
+
+# The no-pause run on the base RTL, with the bench patch alone and the model
+# built for the base grant rule. The base rule gives no bound, so the run
+# reports the longest refused run and the symbol time, and fails only when it
+# cannot be built, misses a beat or prints no figure.
+eco-bench-base-no-pause: eco/bench.patch $(RTL_FILES) $(wildcard tb/*.sv tb/*.v) design.json
+	rm -rf $(NO_PAUSE_DIR)/src
+	mkdir -p $(NO_PAUSE_DIR)/src
+	cp -r rtl tb design.json $(NO_PAUSE_DIR)/src/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(NO_PAUSE_DIR)/src < eco/bench.patch
+	$(MAKE) -C $(NO_PAUSE_DIR)/src -f tb/bench.mk $(CURDIR)/$(NO_PAUSE_DIR)/verilator/Vtmap_tb \
+	  BENCH_DIR=$(CURDIR)/$(NO_PAUSE_DIR) 'bench_verilator=$(bench_verilator) +define+TMAP_BASE_REVISION'
+	$(NO_PAUSE_DIR)/verilator/Vtmap_tb +test=no_pause +period_ns=$(BENCH_PERIOD) +verilator+seed+1 \
+	  +verilator+quiet > $(NO_PAUSE_DIR)/no_pause.log 2>&1; \
+	grep '^FIGURE' $(NO_PAUSE_DIR)/no_pause.log; \
+	grep -q '^FIGURE write_refused_cycles' $(NO_PAUSE_DIR)/no_pause.log \
+	  && grep -q '^FIGURE symbol_cycles' $(NO_PAUSE_DIR)/no_pause.log \
+	  && grep -qx 'BENCH PASS' $(NO_PAUSE_DIR)/no_pause.log
+
+# ==============================================================================
 # Cleaning
 # ==============================================================================
 

@@ -9,14 +9,26 @@ tmap design review
 1 Result
 ========
 
-The specification was reviewed twice before the RTL, each time against the
-requirements and the plan alone. Each review worked concrete cases through
-the plan and the requirements step by step, recomputed the budgets, and
-reported a fault only with a failing case. Every fault below was shown with
-such a case and fixed in the specification. No requirement was
-eased. The test column names the testbench run (``+test=NAME``) or the flow
-run that covers the fault. The testbench runs are workload, sizes,
-random_alloc, backpressure, resets, table, underrun and review.
+The specification was reviewed three times, each time against the
+requirements and the documents alone. The first review, made on the plan
+before any design work, worked cases through ordinary operation, through
+limits, errors and mode changes, and through the budgets. The second, made
+on the specification before the RTL, worked cases through the table commit,
+the resets, the symbol handshakes, the strobes and the clock leaf of the ECO
+count. The third covered the ECO revision's change: the forced write, the
+count and the flags behind it, and the passages that depend on it in the
+specification, in tmap ports and registers (the port document) and in tmap
+integration notes. Each review worked concrete cases step by step,
+recomputed the budgets, and reported a fault only with a failing case.
+
+The faults of the first two reviews were fixed in the specification before
+the RTL was written. The RTL of the ECO revision was fixed when the third
+review was made, so its faults were fixed in the documents, which now state
+what that RTL does. No requirement was eased. The test column names the
+testbench run (``+test=NAME``), the model, proof or flow run that covers the
+fault, or says that none does. The testbench runs are workload, sizes,
+random_alloc, backpressure, resets, table, underrun, review, registers and
+boundary, and the bench of the ECO revision adds no_pause.
 
 2 First review
 ==============
@@ -98,9 +110,106 @@ Case  Failing case                                  Severity  Fix               
       forever while bank 0 is idle                            own logic, so the ECO widens its enable         ``+test=backpressure``
 ====  ============================================  ========  ==============================================  ===================================
 
-4 What was run
+4 ECO revision review
+=====================
+
+The faults of the third review are listed below. The sections named are
+those of the specification.
+
+====  ============================================  ========  ==============================================  ===================================
+Case  Failing case                                  Severity  Fix                                             Covered by
+====  ============================================  ========  ==============================================  ===================================
+1     The forced cycle's flag                       high      The flag stays the registered request (wr_req   ``make model`` (grant_eco: the hub
+      ``write_waiting_q[b]`` was not defined.                 of the cycle before), because the ECO may add   never takes a read that its bank
+      LANES = 2, a four-stream RU, lanes on banks             only 2 flops. Sections 7.2, 7.3 and 9.2 and     did not grant), ECO revision
+      0 and 1, then 2 and 3, in turn. The words of            the port document state its consequences. In a  ``+test=no_pause`` (every beat
+      banks 0, 2 and 1 are refused in turn, so                forced cycle every lane on a flagged bank       against the model), ECO equivalence
+      cycle c+3 is forced with banks 1 and 2                  loses. A flagged bank whose word was written    proof. The 12-cycle latency: not
+      flagged. Bank 2's word was written at c+2,              in the cycle before makes the read, and the     covered
+      so its arbiter grants lane 0, the window                window drops it. The window's refusal equals
+      refuses lane 0 from the flag alone, and the             the arbiters' only where a write is made, and
+      port document gave bank 2 to the lanes. In              the hub never accepts a read that a bank did
+      an eight-stream tone the same flag costs a              not make. A new word behind a word that
+      read cycle, 12 cycles from grant to port,               requested in the cycle before is forced at
+      with no write on the bank                               once. A tone held up by a forced cycle, and a
+                                                              tone that begins soon after it, can take 12
+                                                              cycles at LANES = 2
+2     The port document's rule (the cycle after     medium    The port document defines a forced cycle as a   ``make model`` (grant_eco), ECO
+      three consecutive cycles with a refused                 cycle in which the shared count is 3 and        revision ``+test=no_pause`` (no
+      word) leaves out the clear after a forced               states that the count clears after every        full word refused in more than four
+      cycle. LANES = 2, a two-stream RU, lanes on             forced cycle. Section 7.3 counts the three      cycles in a row)
+      banks 0 and 1 in every cycle. Bank 0's word             refused cycles from the cycle after the last
+      is written in the forced cycle c+3, and bank            forced cycle or core reset
+      1's word is refused from c+3. The
+      specification writes it at c+7, the port
+      document at c+4
+3     Base revision, LANES = 2, a one-stream        high      None in the RTL, because the case does not      latency bench (``make latency``),
+      26-tone RU at tone 2022 and an eight-stream             arise. The window accepts every group of the    whose tone boundary symbol holds
+      26-tone LDPC RU at tone 2048. With (2048, 0)            walker whole, so it never holds pairs of two    the two RUs
+      in lane 1 beside (2047, 0), tone 2048 would             tones, and a tone's first read is in lane 0.
+      reach the port 12 cycles after its first                With the two RUs the latency bench measured 11
+      grant, and 10 at LANES = 4                              cycles at LANES = 2 and 9 at LANES = 4, the
+                                                              same from the first accepted read (the bench's
+                                                              count) and from the first grant at any bank.
+                                                              The requirement is met by the count of section
+                                                              9.2. Sections 9.1 and 9.2 state the condition,
+                                                              and section 7.3 the forced cycles of the ECO
+                                                              revision that can break it
+4     The SRAM equations of section 7.2 were not    low       Section 7.2 sets read when some lane requests   ECO revision ``+test=no_pause``
+      amended for the forced write. In a forced               the bank and, in the ECO revision, the bank is  (forced writes read back against
+      cycle with lane 0 on bank 5, and bank 5's               not forced. Section 7.3 defines a forced bank   the model), ECO equivalence proof.
+      word flagged and requesting, they give a                (flag and wr_req), which gets ce = 1, we = 1    An assertion on the SRAM pins: not
+      read at the lane's address, while section               and addr = wr_addr                              covered
+      7.3 gives the bank to the write
+5     The chain and place of the two new count      low       Section 7.3: the flops sit on the hub leaf and  scan shift simulation of the ECO
+      flops were not given, so the scan shift                 join the nearest core_clk chain, each stitched  revision through every chain: not
+      simulation of the ECO revision cannot                   in just ahead of the scan flop nearest to it.   covered at this revision, because
+      predict the length of the chain that takes              That chain grows by one per flop, and every     the ECO layout has not yet written
+      them                                                    other chain keeps its base length. The ECO      its chain list
+                                                              revision's run record names the chain
+6     The ECO revision's throughput was not         low       Section 9.1: 1,968 words, each refused in at    ECO revision ``+test=workload``
+      derived. For the symbol_cycles workload                 most four cycles, and three refused cycles for  (symbol_cycles) and
+      (LANES = 2, eight-stream 4x996 symbols, the             every forced cycle allow at most 2,624 forced   ``+test=no_pause``. Neither reaches
+      next symbol at full rate) section 9.1 gave              cycles, so the symbol takes at most 15,856 +    the worst case of the bound
+      about 15,900 cycles, and section 7.3 only               2,624 = 18,480 cycles plus the pipeline,
+      one cycle per forced cycle                              within 20,060
+====  ============================================  ========  ==============================================  ===================================
+
+The fix proposed for case 1, a flag set only by a refused write, was not
+taken, because it needs 16 more flops and the ECO may add only 2.
+
+5 What was run
 ==============
 
-The reviews were made on the documents alone. The tests and runs in the last
-columns are the coverage that the project owes for each fault. At this
-revision none of them had been run.
+The first two reviews were made on the documents alone. The tests and runs
+in their last columns are the coverage that the project owes for each fault,
+and none of them had been run when the reviews were made.
+
+The runs below were made to answer the third review, each on a copy of the
+bench in a working folder, with the RTL unchanged. Latencies are counted in
+core_clk cycles with m_axis_tready high, from the grant of a tone's first
+accepted read (the bench's count) to its beat. The latency bench also counts
+from the first grant of any of the tone's reads at a bank.
+
+================================  ========  ==============================================
+Run                               Revision  Result
+================================  ========  ==============================================
+Latency bench with the two RUs    base      11 cycles at LANES = 2 and 9 at LANES = 4 by
+of case 3 added                             both counts. Tone 2048 begins in lane 0, and
+                                            no tone begins in another lane
+Every bench run, with a monitor   base      all pass. The window never holds pairs of two
+of the window bound in                      tones, and no tone takes more than 11 cycles
+Every bench run of the ECO        ECO       all pass. The window holds pairs of two tones
+revision, no_pause included,                in some cycles of the runs with forced cycles,
+with the same monitor                       no tone begins outside lane 0, and no tone
+                                            takes more than 11 cycles
+Latency bench with one forced     ECO       the tone held up takes 12 cycles, and the next
+cycle injected, lane 1 refused              tone begins in lane 1 and takes 12 cycles
+on a flagged bank without a
+write, LANES = 2
+================================  ========  ==============================================
+
+The backpressure run was left out of the monitor's figures, because
+m_axis_tready is low in it. The forced cycle of the last run was driven into
+the design by the simulator. No bench run of the project gave a tone above
+11 cycles with m_axis_tready high.

@@ -28,6 +28,24 @@ the same skew at its crossing registers as its own timing model assumes.
 The block assumes at most 10 ps between the arrival of the two clocks at its
 pins.
 
+Inside the block the two trees are balanced to each other. The table below
+gives each clock's insertion delay from its pin to the registers, as the
+mean arrival over the registers of that clock on the extracted base layout
+(own clock report, run r09). The chip's own trees must deliver both edges
+aligned at the pins, so that the two insertion delays stay matched at the
+crossing registers.
+
+==========  ==========  ===========  ===========  ================
+Clock       Registers   SS, 0.63 V   FF           Spread at SS
+==========  ==========  ===========  ===========  ================
+core_clk    15,031      384.6 ps     227.0 ps     39.3 ps
+cfg_clk     687         377.4 ps     221.3 ps     10.8 ps
+==========  ==========  ===========  ===========  ================
+
+The SRAM clock pins are clocked ahead of the core_clk registers on purpose,
+by 50.7 ps at SS and 26.1 ps at FF, as section 6 of the specification
+states.
+
 A port is timed against the clock of its own domain. The AXI4-Lite port is
 timed against cfg_clk, so the chip's register bus driving it must run on
 cfg_clk or on the same phase of the divided clock, never on core_clk. Every
@@ -119,5 +137,15 @@ M4 through the north or east edge of that area.
 In the base revision a lane read always wins a bank over a waiting write, and
 the encoder must pause at symbol boundaries so that the waiting writes drain
 before the next strobe. The ECO revision forces waiting writes through after
-three refused cycles and needs no pause. Both revisions have the same pins,
-macros, power grid and clock tree.
+three refused cycles and needs no pause. The encoder revision that goes with
+each block revision is given below.
+
+==============  ===================================  ======================
+Block revision  Encoder revision                     At a symbol boundary
+==============  ===================================  ======================
+base            current (pauses at the boundary)     the encoder must pause
+ECO             next (no pause), or current          no pause is needed
+==============  ===================================  ======================
+
+The next encoder revision must never be paired with the base revision. Both
+block revisions have the same pins, macros, power grid and clock tree.

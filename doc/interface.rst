@@ -87,9 +87,15 @@ s_axis_tready is low during a core reset and in these cases:
 * the working copy for the new symbol is being loaded,
 * a gather has a full word waiting and its filling word complete.
 
-In the base revision the encoder pauses at each symbol boundary until the
-lanes have released the parity, which lets the waiting full words drain. The
-ECO revision does not need the pause.
+In the base revision the encoder must pause at each symbol boundary until the
+lanes have released the parity, which lets the waiting full words drain.
+Without the pause the grant rule puts no bound on a full word's wait while
+lanes read its bank, and the parser stops once that bank's filling word is
+complete too. In the ECO
+revision the encoder need not pause, and it may send the first beat of a
+symbol in the cycle after the last beat of the symbol before. A full word is
+then refused its bank in at most four consecutive cycles (section 7.3 of the
+specification).
 
 2.3 Bit count mismatch
 ----------------------
@@ -247,9 +253,20 @@ below, or the order is stated to be free.
 Meeting                                     Outcome
 ==========================================  ==================================================
 A bank between lane reads and a waiting     Base revision: the read wins and the write waits,
-write                                       and WSTALL counts the cycle. ECO revision: after
-                                            three consecutive cycles with a refused write,
-                                            every waiting write wins its bank for one cycle.
+write                                       and WSTALL counts the cycle. ECO revision: the
+                                            read wins, except in a forced cycle, a cycle in
+                                            which the shared count of section 7.3 of the
+                                            specification is 3. The count clears after every
+                                            forced cycle, so no refused cycle up to and
+                                            including a forced cycle counts towards the next
+                                            one. In a forced cycle every lane on a bank whose
+                                            write request was high in the cycle before loses
+                                            and retries in the next cycle, with every later
+                                            pair of the window. The bank goes to its write if
+                                            a full word requests it. Otherwise the bank makes
+                                            the lowest lane's read, which is dropped. WSTALL
+                                            counts only refused writes, and a full word is
+                                            refused in at most four cycles in a row.
 Two lanes on one bank                       The lower lane (older pair) wins. The other pair
                                             and every later pair of the window retry in the
                                             next cycle.

@@ -361,8 +361,10 @@ Every cycle the arbiter of bank b grants the bank to one read or to the
 waiting write. In the base revision a read always wins over the waiting
 write, and among lanes the lowest lane index (the older pair in tone order)
 wins. The arbiter drives the SRAM as follows: ce = read or wr_req,
-we = not read and wr_req, addr = the lane address on a read and wr_addr
-otherwise, wd = {64'b0, wr_data}.
+we = not read and wr_req, addr = the lowest requesting lane's address on a
+read and wr_addr otherwise, wd = {64'b0, wr_data}. Here read is set when
+some lane requests bank b and, in the ECO revision, the bank is not forced
+to its write (section 7.3).
 
 The grant is one cycle, from the lane request registers through the arbiter
 to the SRAM pins, because a register stage there would halve the bank
@@ -375,21 +377,122 @@ window, and a later pair that was granted behind a refused one is read but
 dropped. After an advance, lane i holds the window's pair i, so lane 0 always
 holds the oldest pair.
 
-In the base revision the encoder must pause at symbol boundaries, because a
-read run on one bank can last for a whole RU (about 1,960 cycles for one
-stream of a 2x996 RU) and its full words wait for that long. WSTALL counts
+In the base revision the encoder must pause at symbol boundaries, because
+the grant rule puts no bound on a full word's wait. A read run on one bank
+can last for a whole RU (1,960 tones for one stream of a 2x996 RU), and its
+full words wait for as long as the lanes keep that bank busy. WSTALL counts
 the cycles in which some full word was refused its bank.
+
+With two lanes the packer's skid buffer paces the reads of a one-stream RU
+to about seven tones in 16 cycles, so the lanes leave gaps in a read run. In
+the ECO bench's no_pause run on the base RTL (``make
+eco-bench-base-no-pause``, four back-to-back symbols with a one-stream 2x996
+RU on bank 0), the longest refused run of a full word was 7 cycles. The
+base rule gives no bound, and a higher lane count or another table can make
+the run longer.
 
 7.3 ECO revision
 ----------------
 
-The ECO revision adds a common 2-bit count of consecutive cycles in which any
-full word was refused its bank. In the cycle after the count reaches three,
-every waiting write wins its bank, the count returns to 0, and the lanes that
-lose retry as in section 7.2. The window logic takes "oldest pair refused"
-from the count and the 16 registered write-waiting flags, outside the grant
-loop. The count is placed on the hub leaf of section 16.3. About 60 gates and
-2 flops are added beside the arbiters and a small cone in the hub.
+The ECO revision lets the encoder run on across symbol boundaries. It adds
+one 2-bit count of consecutive cycles in which some full word was refused its
+bank (``refused_count_q`` in ``tmap_write_stall``). The count is shared by
+all 16 banks, sits on the hub leaf of section 16.3 and takes the synchronous
+core reset. It is loaded in every cycle as listed below, the first matching
+row applying.
+
+=====================================================  ==============
+Condition in the cycle                                 Next count
+=====================================================  ==============
+core reset                                             0
+count is 3 (forced cycle)                              0
+some full word is refused its bank                     count + 1
+no full word is refused                                0
+=====================================================  ==============
+
+A cycle in which the count is 3 is a forced cycle. It follows three
+consecutive cycles with a refused word, counted from the cycle after the last
+forced cycle or core reset, because a forced cycle always clears the count.
+The count therefore never passes 3 and needs no saturation.
+
+A forced cycle acts on the hub's flags ``write_waiting_q[b]``. The flag of
+bank b is wr_req[b] of the cycle before, and the core reset clears it. In a
+forced cycle bank b is flagged when its flag is set, and forced when it is
+flagged and wr_req[b] is also high. The arbiter gives a forced bank to its
+write, so read (section 7.2) is low and the SRAM gets ce = 1, we = 1 and
+addr = wr_addr. A forced write is not refused and does not count in WSTALL.
+A bank that is not forced follows section 7.2. A full word that first
+requests its bank in a forced cycle with its flag clear is therefore refused
+there if a lane reads that bank.
+
+The window refuses every lane that requests a flagged bank, the oldest pair
+included. It takes this refusal from the count and the 16 flags alone,
+beside the bank compare of section 7.2, and needs no grant from the
+arbiters. Because the flag is the request of the cycle before, a flagged
+bank has one of two outcomes.
+
+* Its word still requests. The write wins the bank, and the window's
+  refusal is the arbiter's.
+* Its word was written in the cycle before and no new word requests. No
+  write is made, the arbiter grants the bank to the lowest requesting lane
+  as in section 7.2, and the window drops that read.
+
+The window's refusal therefore equals the arbiters' only where a write is
+made, and the hub never accepts a read that a bank did not make. A lane
+that loses retries its pair in the next cycle, and every later pair of the
+window is requested again, as in section 7.2. When lane 0 loses, the window
+does not advance in that cycle.
+
+The flag is also set for a new word at its first request when the word
+before it on the same bank requested in the cycle before. The gather moves
+its next word up in the cycle in which the full word is written, so wr_req
+stays high, and if the next cycle is forced the new word is written at once.
+
+Forced cycles are at least four cycles apart, because the count needs three
+refused cycles after a forced cycle to reach 3 again. A full word is
+refused in at most four consecutive cycles. The worst case is a word that
+first requests its bank in a forced cycle, with its flag clear, while a lane
+reads that bank. It is refused there, refused in the next three cycles while
+the count climbs to 3, and written in the forced cycle after them. The
+oldest pair is refused only in a forced cycle on a flagged bank, so it loses
+at most one cycle. A pair first requested at lane i loses at most i cycles
+to older pairs on its bank, plus one for each forced cycle that refuses it
+or an older pair. The longest waits in refused cycles are given below. The
+grant model (section 17) holds every full word and the oldest pair to its
+WAITMAX of 4 cycles, and with a bound of three it finds the full word's
+worst case above.
+
+=======================================  =============  =============
+Wait in refused cycles                   Base revision  ECO revision
+=======================================  =============  =============
+Full word                                read run       4
+Oldest pair (lane 0)                     0              1
+Any pair, LANES = 2                      1              2
+Any pair, LANES = 4                      3              5
+=======================================  =============  =============
+
+In the base revision a full word waits for as long as lanes keep reading its
+bank.
+
+A forced cycle that refuses a lane costs the lanes at most one cycle, also
+on a flagged bank that makes no write. The tone whose pair is refused
+spreads its reads over one more cycle, so at LANES = 2 an eight-stream tone
+can reach its beat 12 cycles after its first grant, one above the bound of
+section 9.2. When the refused lane is not lane 0, the window advances by
+part of a tone's group of pairs. Until the walker next leaves a cycle
+without pairs (a full window queue, a tone without a read or a wait for
+packer room), the window then holds the end of one tone with the start of
+the next. A tone that begins in that time can begin in a lane other than
+lane 0, and at LANES = 2 an eight-stream tone that begins in lane 1 also
+takes 12 cycles. Every other tone keeps the bound of section 9.2, because
+its first read is in lane 0 and none of its reads is refused.
+
+The leaf enable is widened with "count not zero". The change adds 2 flops
+and about 70 gates, two in each arbiter and the rest in the hub. The two
+count flops sit on the hub leaf and join the nearest core_clk scan chain.
+Each is stitched in just ahead of the scan flop nearest to it, so the chain
+that takes it grows by one, and every other chain keeps its base length.
+The ECO revision's run record names the chain and its new length.
 
 8 Ownership and underrun
 ========================
@@ -448,6 +551,14 @@ lane. The walker sends the packer one descriptor per tone in tone order
 on every tone that needs no read. It stops when the packer reports no free
 entry (``tone_room``), so reads never run ahead of the beats before them.
 
+The walker hands the window one group of pairs per cycle, the pairs of one
+tone up to LANES of them, and a tone with more read streams than LANES takes
+several groups in consecutive cycles. In the base revision the window
+accepts every group whole, because the streams of a tone lie in different
+banks. The window therefore never holds pairs of two tones, and the first
+read of every tone is in lane 0. In the ECO revision a forced cycle can
+break this for a few tones (section 7.3).
+
 For a data pair the lane address generator gives the bank, word and slot. For
 BCC the slot follows from section 5.3. For LDPC, output data tone p of a
 subblock holds coded tone k = (p mod D_TM) (N_SD / D_TM) + floor(p / D_TM),
@@ -465,10 +576,21 @@ Size   D_TM   N_SD / D_TM
 996    20     49 (per subblock)
 =====  =====  ==============
 
-With eight data streams two lanes move a 320 MHz symbol in about 15,900
-cycles, against 20,060 for the shortest symbol (four lanes would take about
-8,200). With one stream every read of an RU falls on one bank, and the rate is
-one tone a cycle, which the output still sustains.
+With eight data streams two lanes move a 320 MHz symbol of one 4x996 RU in
+15,856 cycles (3,920 data tones of four read cycles and 176 tones without a
+read) plus the pipeline, about 15,900 cycles against 20,060 for the shortest
+symbol. Four lanes would take about 8,200. In the ECO revision each forced
+cycle costs the lanes at most one cycle. The next symbol's 1,968 words
+(8 streams, 2 halves, 123 words) are each refused in at most four cycles,
+and every forced cycle follows three refused cycles of its own, so such a
+symbol meets at most 4 x 1,968 / 3 = 2,624 forced cycles and takes at most
+15,856 + 2,624 = 18,480 cycles plus the pipeline, within 20,060.
+
+A tone with at most LANES read streams takes one walker cycle, but about 16
+cycles pass from its descriptor to its beat, and the packer holds 8 tones.
+Such tones therefore pass at about 7 in 16 cycles. With one stream every
+read of an RU also falls on one bank. A one-stream 4x996 RU takes about
+9,200 cycles at LANES = 2, within 20,060.
 
 9.2 Lane pipeline
 -----------------
@@ -491,12 +613,17 @@ Cycle  Stage     Work
 =====  ========  ================================================================
 
 Each lane carries valid, tag[3:0] (tone sequence mod 16), stream[2:0],
-slot[3:0], mcs[3:0] and factor[15:0] along the pipeline. A beat can wait up to
-ceil(8 / LANES) - 1 cycles for its last stream. The latency from the grant of
-the first read of a tone to the first cycle in which its beat is valid at
-m_axis is therefore 8 + ceil(8 / LANES) - 1 cycles without contention and with
-m_axis_tready high. This is 11 cycles for LANES = 2, the limit, and at most
-9 for LANES = 4.
+slot[3:0], mcs[3:0] and factor[15:0] along the pipeline. The first read of
+a tone is in lane 0 (section 9.1) and its later groups follow in the next
+cycles, so a beat can wait up to ceil(8 / LANES) - 1 cycles for its last
+stream. The latency from the grant of the first read of a tone to the first
+cycle in which its beat is valid at m_axis is therefore at most
+8 + ceil(8 / LANES) - 1 cycles with m_axis_tready high. A read that the
+window drops (section 7.2) counts from the grant of its repeat. The bound is
+11 cycles for LANES = 2, the limit, and 9 for LANES = 4. It holds for every
+tone of the base revision, whose reads are never refused, whatever the
+writes do. In the ECO revision a forced cycle can add one cycle to the tone
+that it holds up and to a tone that begins soon after it (section 7.3).
 
 Backpressure on m_axis_tready stops the walker. The packer's skid buffer holds
 every tone in flight, so no read is lost.
@@ -733,10 +860,26 @@ bumps and the package belongs to the chip.
 
 Both clocks enter at the south edge. The core_clk tree drives the channels,
 the hub and the strips, and the cfg_clk tree the south strip. Their latency
-must match at the crossing registers in the south strip and the hub. The SRAM
-clocks, which pass the bank clock gate inside ``tmap_sram``, are clocked about
-40 ps ahead of the channel registers, which the grant-to-SRAM slack allows, to
-cut hold buffering at their inputs.
+must match at the crossing registers in the south strip and the hub, within
+7 ps at either corner. Delay buffers at the cfg_clk root set the match, and
+one is taken out after global routing where the cfg_clk tree has become late.
+
+The SRAM clocks, which pass the bank clock gate inside ``tmap_sram``, are
+clocked ahead of the channel registers to cut hold buffering at the SRAM
+inputs and to give the SRAM read paths, the tightest of the block, more time.
+The plan was about 40 ps. The bank gate hangs on the tree one level above the
+channel registers' gate, and the layout uses the LVT gate of the same size,
+which gives the lead below. The grant-to-SRAM paths keep ample setup slack
+with it. The figures are those of the own clock report on run r09.
+
+==================================  ==========  ==========
+Figure                              SS          FF
+==================================  ==========  ==========
+SRAM clock lead on the registers    50.7 ps     26.1 ps
+Setup slack, read paths from SRAM   +9.2 ps     +119.3 ps
+Setup slack, paths to SRAM inputs   +63.1 ps    +292.4 ps
+Hold slack at SRAM inputs           +83.0 ps    +16.4 ps
+==================================  ==========  ==========
 
 15 Timing budgets
 =================

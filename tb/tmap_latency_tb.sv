@@ -260,11 +260,13 @@ module tmap_latency_tb #(
   initial begin
     table_t mixed;
     table_t late_ru;
+    table_t boundary;
 
     model = new();
     for (int e = 0; e < ENTRIES; e++) begin
       mixed[e] = empty_entry();
       late_ru[e]  = empty_entry();
+      boundary[e] = empty_entry();
     end
 
     // RUs of eight or four streams, so that no two pairs of a window share a bank
@@ -280,6 +282,10 @@ module tmap_latency_tb #(
                   start: 1024 * (e / 4) + 242 * (e % 4) + 8, scale: 1500};
     late_ru[15] = '{valid: 1, ldpc: 0, mcs: 0, streams: 1, size: 0, start: 3072 + 3 * 242 + 108, scale: 2500};
 
+    // a one-stream RU ending at tone 2047 and an eight-stream RU from tone 2048
+    boundary[0] = '{valid: 1, ldpc: 1, mcs: 4, streams: 1, size: 0, start: 2022, scale: 2000};
+    boundary[1] = '{valid: 1, ldpc: 1, mcs: 4, streams: 8, size: 0, start: 2048, scale: 2000};
+
     repeat (6) @(negedge core_clk);
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
@@ -289,6 +295,8 @@ module tmap_latency_tb #(
     measure_symbol(mixed, "mixed RUs");
     load_and_send(late_ru);
     measure_symbol(late_ru, "late small RU");
+    load_and_send(boundary);
+    measure_symbol(boundary, "tone boundary");
 
     $display("LANES %0d: %0d data tones, most %0d cycles from grant to port, limit %0d",
              LANES, measured, most, LATENCY_LIMIT);
