@@ -27,6 +27,7 @@ grant_base                 ECO off                      2,268           < 1 s   
 grant_eco                  ECO on, write bound on       3,300           < 1 s    no error
 grant_base_starve          ECO off, write bound on      stops at error  < 1 s    counterexample, expected
 grant_eco_unregistered     ECO on, force from wr_req    stops at error  < 1 s    counterexample, expected
+grant_eco_wait3            ECO on, write bound of 3     stops at error  < 1 s    counterexample, expected
 =========================  ===========================  ==============  =======  ============================
 
 1.1 Ownership model

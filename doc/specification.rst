@@ -458,9 +458,9 @@ oldest pair is refused only in a forced cycle on a flagged bank, so it loses
 at most one cycle. A pair first requested at lane i loses at most i cycles
 to older pairs on its bank, plus one for each forced cycle that refuses it
 or an older pair. The longest waits in refused cycles are given below. The
-grant model (section 17) holds every full word and the oldest pair to its
-WAITMAX of 4 cycles, and with a bound of three it finds the full word's
-worst case above.
+grant model (section 17, ``make model``) holds every full word and the
+oldest pair to a bound of 4 cycles, and its variant with a bound of three
+finds a full word that waits four.
 
 =======================================  =============  =============
 Wait in refused cycles                   Base revision  ECO revision
