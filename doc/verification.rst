@@ -105,7 +105,7 @@ Run                               Content
                                   the same with 200 cycles between the beats.
 ================================  ===================================================================
 
-``+test=boundary`` failed at first on the RTL (section 6) and passes since
+``+test=boundary`` failed at first on the RTL (section 8) and passes since
 the parser was mended.
 
 The run times below were taken from the sign-off bench check, in which the
@@ -179,9 +179,12 @@ arms of the state machines         named states from reset.
 4 Mutants
 =========
 
-The mutants were run with
-``signoff run signoff/tmap.toml --only mutants`` at its default draw. The
-result is given below.
+4.1 Result
+----------
+
+The mutants were run with ``signoff run signoff/tmap.toml --only mutants``
+at its default draw, on the eleven runs of section 2. The check took 457 s,
+and its result is given below.
 
 ==========  =========  =======  =========  ===========  =========
 Draw        Caught     Drawn    Result     Bar          Survivors
@@ -190,8 +193,11 @@ all         29         30       96.7%      26 of 30     1
 control     19         20       95.0%      14 of 20     1
 ==========  =========  =======  =========  ===========  =========
 
-The result reads "signoff mutants, 29 of 30 and 19 of 20 caught". Three
-further mutants were proved to change no output and were replaced.
+The check reads "29 of 30 caught (2 others proved equivalent)" and "19 of
+20 caught (1 others proved equivalent)". The same figures and the same two
+survivors came from a run of the same draw before the survivors were
+examined. One mutant of the draw over all modules and three of the control
+draw ended as hung runs, which count as caught.
 
 Seven mutants of the same draw survived the earlier runs. The runs that now
 catch five of them are listed below.
@@ -209,29 +215,250 @@ WSTALL counter, bit 14 of the next value stuck at 1        ``+test=review``     
 tmap_gather of bank 8, reset sets the filling word open    ``+test=table``         mismatch right after a core reset
 =========================================================  ======================  ==================================
 
-The two survivors below change no output under any legal input, and no test
-can catch them. The proof that would replace them did not finish within its
-time.
+4.2 Survivors
+-------------
 
-==============================================  ==============================================================
-Survivor                                        Reason
-==============================================  ==============================================================
-tmap_crossbar, lane 1 ``factor_q[5]`` stuck at  The bit changes only in a cycle without an accepted read, and
-1 when no read is accepted                      valid_q falls at that same edge. Every later stage takes the
-                                                factor only beside its valid bit, and the packer takes a
-                                                sample only with map_valid, so the changed bit never reaches
-                                                a port. The next accepted read loads the factor again.
-tmap_parser, BCC word credit checked on every   The credit stops a BCC tone only while a bank of the user
-tone instead of on the first tone of a word     holds two closed words, or one and a close in stage A. Tones
-                                                of one user fill their banks in step and in slot order, and
-                                                regions start at slot 0, so that state occurs only before the
-                                                first tone of a word, where both versions stop the tone.
-==============================================  ==============================================================
+The two survivors are listed below with the numbers of mutants/mutants.csv.
+Sign-off's own proof of each did not finish within its time, so both stay
+listed as survivors. No bench case was added for either. The state in
+which mutant 13 differs occurs in every run, and no port shows it (section
+4.3). The state in which mutant 90 differs is believed unreachable, and a
+bench case cannot drive it.
 
-5 Commands
+======  ==========================================  ==================================================
+Number  Mutant                                      Where it differs
+======  ==========================================  ==================================================
+13      tmap_crossbar line 56, lane 1               ``factor_q[5]`` is set in every cycle in which the
+        ``factor_q[5]`` stuck at 1 on the hold      lane clock runs without an accepted read. The bit
+        path of ``if (read_valid[lane])``           then passes down the mapper beside a cleared valid
+                                                    bit, and the next accepted read loads the factor
+                                                    again.
+90      tmap_parser line 780,                       The credit would also stop a BCC tone inside a
+        ``bcc_index[3:0] == 4'd0`` stuck at 1 in    word (slot not 0) while a bank of the user holds
+        ``bcc_credit``                              two closed words, or one and a close in stage A.
+======  ==========================================  ==================================================
+
+4.3 Proof for mutant 13
+-----------------------
+
+Two proofs together show that mutant 13 changes no port. Both run in SBY
+with the abc pdr engine on the RTL modules as written, and the mutant is a
+copy of ``tmap_crossbar`` with the one change. The proofs are listed below.
+
+========================  ====================================================  ==================
+Proof                     Statement                                             Result
+========================  ====================================================  ==================
+``crossbar_factor.sby``   The crossbar and the mappers at LANES = 2, once as    PASS, 10 s
+                          written and once with the mutant, share every input.
+                          In every cycle the valid and busy bits are equal,
+                          and tag, stream, I and Q are equal in every lane
+                          whose valid bit is set.
+``packer_valid.sby``      Two packers (DEPTH = 8, as in ``tmap``) share the     PASS, 223 s (57 s
+                          descriptors, tready and the lane valid bits, and get  in the engine)
+                          lane results that are equal only where the valid bit
+                          is set. tvalid and tone_room are equal in every
+                          cycle, and tdata, tuser and tlast in every cycle
+                          with tvalid.
+========================  ====================================================  ==================
+
+Each proof starts in reset and leaves every other input free. One
+assumption is made. In the first proof both lanes run on one free-running
+clock instead of their gated lane clocks. Every register of the crossbar
+and mapper lane is on its lane clock and both copies share that clock, so a
+cycle with the gate closed changes neither copy, and the outputs of both are
+registers that hold over it. The lane busy bits are the only other outputs
+of the lanes, and they open the lane clock gates, so equal busy bits keep
+the gating equal. Each harness was seen to fail on a visible change. With
+``factor_q[5]`` also forced on accepted reads the first proof fails at step
+6, and with I left free under a set valid bit the second fails at step 3.
+
+4.4 Mutant 90
+-------------
+
+The credit stops a BCC tone only where a bank of the user is full. Tones of
+one user fill their banks in step and in slot order from slot 0 of the
+region, and the first tone of a word passes only when no bank of the user
+is full. Until that word closes, its banks get no other close, because one
+user is parsed at a time, an abort restarts the transpose at slot 0 and a
+symbol closes only when every word is written. A bank of the user can
+therefore be full only before the first tone of a word, where both versions
+stop the tone.
+
+No proof of this completed, and the mutant stays a survivor. The attempts
+are listed below. Each checks that no BCC tone with slot not 0 is pending
+while a bank of its user is full, on ``tmap_parser`` with the 16 gathers,
+grants only to requesting gathers and table entries that pass the table's
+checks (MCS up to 13, BCC only up to 242 tones, four streams and MCS 9).
+
+=====================================================  =========================================
+Attempt                                                Outcome
+=====================================================  =========================================
+abc pdr, parser and gathers as written                 no answer after 18 min, stopped
+abc pdr, with the word count of each bank and the      no answer after 47 min, stopped
+open word of each gather as further assertions
+transpose cut out: index counts emitted tones, the     bounded check to depth 16 passes,
+pending count grows only on a row write, and no tone   k-induction at depth 16 fails on an
+is pending past the user's last tone                   unreachable start state (LDPC words),
+                                                       abc pdr no answer after 50 min
+=====================================================  =========================================
+
+The third attempt also rests on the last of its assumptions, that the
+transpose emits exactly N_SD tones a user (8 x 3, 16 x 3, 17 x 6 and
+26 x 9 columns times row groups), which only ``+test=sizes`` checks. A
+bounded check is not a proof, so the item stays open (section 9).
+
+5 Reset simulation
+==================
+
+5.1 Sequence and checks
+-----------------------
+
+``make reset-sim`` runs ``tmap_reset_tb`` on the RTL in the simulator, once
+in four states from X and once from each of two random two-state starts of
+``tmap``. It passes when every run ends with RESET PASS. The bench drives
+the steps below on the falling edge of core_clk.
+
+=====================================  ===============================================================
+Step                                   Stimulus
+=====================================  ===============================================================
+Power-up                               Both resets low from time 0 for 3 cfg_clk cycles (their
+                                       minimum together), then all registers read back.
+Core reset alone                       4 core_clk cycles, then the core's fields read back.
+cfg reset alone                        PILOT and ENTRY 5 written first, then 3 cfg_clk cycles,
+                                       then ID, STATUS[0], PILOT and the 32 entry words read back.
+Long core reset                        48 core_clk cycles. STATUS is read in the reset, and a
+                                       COMMIT write is offered in it and must wait for its end.
+Idle                                   400 core_clk cycles with idle inputs.
+=====================================  ===============================================================
+
+While each reset is low the bench offers a transfer on every port behind
+it: a first beat on s_axis with tvalid high, sym_strobe high, a PILOT write
+and a STATUS read. They are withdrawn in the cycle in which the port rises.
+A reset is taken to hold its domain from the third edge of its clock after
+the port falls to the second edge after it rises, the two synchronizer
+edges. The checks are listed below.
+
+=====================================  ===============================================================
+Check                                  Rule
+=====================================  ===============================================================
+Known                                  s_axis_tready, m_axis_tvalid and every AXI4-Lite ready and
+                                       valid are 0 or 1 in every cycle once the first reset of their
+                                       domain has taken effect, and scan_out once both have.
+No transfer in reset                   While the core is held, s_axis_tready and m_axis_tvalid are
+                                       0. While the cfg side is held, every AXI4-Lite ready and
+                                       valid is 0.
+Commit held                            From the STATUS read until two core_clk edges after the port
+                                       rises, awready and wready stay 0 for the offered COMMIT, which
+                                       must then be answered OKAY.
+No unasked response                    bvalid and rvalid only while the bench has a write or a read
+                                       open. m_axis_tvalid never rises, because no strobe reaches a
+                                       core out of reset.
+Reset values                           Every read equals the reset value of section 5.2 of the
+                                       interface description, with no X: ID, PILOT and the entries 0
+                                       after a cfg reset, STATUS[31:16] and [3:1], ERROR, WSTALL and
+                                       WWAIT 0 after a core reset, STATUS[1] set in a core reset.
+Payloads                               bresp, rdata, rresp and the m_axis payload known while their
+                                       valid is high.
+=====================================  ===============================================================
+
+5.2 Results
+-----------
+
+The earlier simulation held both resets for 16 cycles with idle inputs and
+checked only that the control outputs were known and low after release. It
+passed with the cfg reset removed. The synchronizer output is X for its
+first edges, so ``if (rst)`` took the else arm, and the write and read state
+machines left their X state through the default arm of their case, which
+sets IDLE with every ready and valid low. Nothing was asked of the design
+in reset and nothing was read back, so an unreset register was not seen.
+Only one random start failed, on a random value that its default arm did
+not clear.
+
+Both simulations were run on the RTL as written and on copies in which one
+reset port no longer reaches its synchronizer (``.rst_n_async (1'b1)``).
+Each cell below gives the verdict of the four-state start and of the two
+random starts.
+
+==================  ========================  ======================================================
+RTL                 Earlier simulation        Present simulation
+==================  ========================  ======================================================
+as written          pass, pass, pass          pass, pass, pass (1,381 cycles, no failure)
+cfg reset removed   pass, pass, FAIL          FAIL, FAIL, FAIL (250, 26 and 78 failures)
+core reset removed  FAIL, pass, pass          FAIL, FAIL, FAIL (4,266, 15 and 14 failures)
+==================  ========================  ======================================================
+
+The first failure of each present run names the cause. With the cfg reset
+removed, the PILOT write and STATUS read offered in the power-up reset are
+taken ("s_axil_awready is 1 in the cfg reset", "s_axil_bvalid is 1 without
+a write"), and PILOT then reads 0x2a. With the core reset removed,
+s_axis_tready is X or 1 in the reset, STATUS[1] never reads 1, the COMMIT
+is taken in the reset, and ERROR, WSTALL and STATUS[31:16] read X or their
+random start values. The same results came from copies that tie the synchronized
+reset of the register file, or of every core unit, to 0. A run takes about
+1 s.
+
+6 Planted faults
+================
+
+Sign-off's faults check plants each fault below in a copy of the project
+and its build, and runs its command on a clean copy and on the planted one.
+The patch or build step of each stands in tests/faults, whose patches open
+with a line that names them as deliberate test bugs. The faults are listed
+below.
+
+========================  ============================================  ==========================================  ======================================
+Fault                     Planted                                       Command                                     Line printed
+========================  ============================================  ==========================================  ======================================
+reset_sim_no_cfg_reset    no_cfg_reset.patch: the cfg reset port does   ``make reset-sim``                          ``FAIL  four-state start``
+                          not reach its synchronizer
+reset_sim_no_core_reset   no_core_reset.patch: the same for the core    ``make reset-sim``                          ``FAIL  four-state start``
+                          reset
+scan_shift_broken_chain   damage_layout.py break-chain: SI of the       ``make -o build/final/6_final.odb           ``scan shift FAIL: 1 of 16 chains``
+                          first flop of chain 5 tied low in             scan-shift``
+                          6_final.v
+floorplan_macro_mirrored  damage_layout.py mirror-macro: bank 10's      ``make -o build/place/3_place.odb           ``FAIL  macro_orient``
+                          SRAM turned from R0 to MX in 3_place.def      check-floorplan``
+floorplan_north_pin       damage_layout.py north-pin: s_axis_tdata[0]   ``make -o build/place/3_place.odb           ``FAIL  north_edge``
+                          moved to the middle of the north edge         check-floorplan``
+latency_extra_stage       extra_lane_stage.patch: one more register     ``make latency``                            ``most 12 cycles from grant to port``
+                          stage in every lane
+========================  ============================================  ==========================================  ======================================
+
+The layout faults name their damaged file under ``needs``, because the
+copy of a large build holds files over 1 MB only where they are named. The
+``-o`` option keeps make from rebuilding the odb, which the copy lacks and
+which neither check reads.
+
+Each fault was first planted by hand in a clone. Every command passed
+without the fault and failed with it, with the results below.
+
+========================  ==================================  ====================================================
+Fault                     Without the fault                   With the fault
+========================  ==================================  ====================================================
+reset_sim_no_cfg_reset    three runs pass                     three runs FAIL
+reset_sim_no_core_reset   three runs pass                     three runs FAIL
+scan_shift_broken_chain   16 chains pass, 2.7 s               chain 5: 133 mismatches in 257 cycles checked
+floorplan_macro_mirrored  FLOORPLAN PASS, 6.7 s               "15 macros in R0 or MY, others:
+                                                              g_bank[10].u_sram.u_ram FS"
+floorplan_north_pin       FLOORPLAN PASS                      pin_sides and north_edge FAIL
+latency_extra_stage       11 cycles at LANES = 2, 9 at 4      12 cycles at LANES = 2, 10 at 4
+========================  ==================================  ====================================================
+
+The check itself was then run with these entries added to a copy of the
+configuration, ``signoff run CONFIG --only faults``. It gave "PASS faults 6
+of 6 items passed, 55 s".
+
+A macro mirrored the other way about its own axis (bank 10's SRAM turned
+from R0 to MY, pins away from the channel of its pair) passes the floorplan
+check. The SRAMs of the middle tier beside the hub, and those of the outer
+columns beside a strip, then face an area that is free for 15 um, which is
+all that the channel check asks. It is not a fault entry, because it would
+not turn the check to fail (section 9).
+
+7 Commands
 ==========
 
-The commands below repeat the figures of sections 2 to 4. Scratch output is
+The commands below repeat the figures of sections 2 to 6. Scratch output is
 written outside the repository.
 
 ==========================================================================  =================================
@@ -240,11 +467,17 @@ Command                                                                     Give
 ``make bench BENCH_DIR=DIR``                                                every run of the list, two-state
 ``signoff run signoff/tmap.toml --only bench,coverage --out DIR``           bench check, lines and branches
 ``signoff run signoff/tmap.toml --only mutants --out DIR``                  mutants and survivors
-``DIR/verilator/Vtmap_tb +test=boundary +period_ns=0.6779``                 the fault of section 6 alone
+``sby -f -d DIR tests/formal/crossbar_factor.sby``                          the first proof of section 4.3
+``sby -f -d DIR tests/formal/packer_valid.sby``                             the second proof of section 4.3
+``make reset-sim RESET_SIM_DIR=DIR``                                        the reset simulation
+``make reset-sim RTL_FILES="..." RESET_SIM_DIR=DIR``                        the same on a faulty copy
+``make latency``                                                            grant-to-port latency
+``signoff run signoff/tmap.toml --only faults --out DIR``                   the planted faults
+``DIR/verilator/Vtmap_tb +test=boundary +period_ns=0.6779``                 the fault of section 8 alone
 ==========================================================================  =================================
 
-6 Open items
-============
+8 Parser fault found by the bench
+=================================
 
 ``+test=boundary`` failed on the RTL as first written. A first beat of the
 next symbol that follows at once the last beat of a BCC user, in place of the
@@ -257,8 +490,20 @@ aborted the symbol in the state that waits for the next user, before the BCC
 transpose of the closed user had emitted its last column, and the abort
 restarted the transpose. That state now takes an abort only once the row
 register and the transpose are empty, and the run is in the list. In
-``make bench`` the eleven runs pass with the mended parser; the sign-off
-figures of sections 2 to 4 were taken before the fix and with ten runs.
+``make bench`` the eleven runs pass with the mended parser. The figures of
+sections 2 and 3 were taken before the fix and with ten runs, and those of
+section 4 with the eleven runs and the mended parser.
 
-The gate-level runs, the four-state runs and the latency bench were not run
-for this document.
+9 Open items
+============
+
+The open items are listed below.
+
+==========================================  ==========================================================
+Item                                        State
+==========================================  ==========================================================
+Mutant 90                                   Survivor without a completed proof (section 4.4).
+Macro mirrored R0 to MY                     Not seen by the floorplan check, which asks only for
+                                            15 um free in front of the pins (section 6).
+Gate-level and four-state bench runs        Not run for this document.
+==========================================  ==========================================================

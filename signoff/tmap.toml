@@ -30,3 +30,52 @@ built     = "build/views/base/*.lib"
 [[rebuilt]]
 committed = "views/base/*_pins.txt"
 built     = "build/views/base/*_pins.txt"
+
+# ==============================================================================
+# Faults of the project's own checks
+# ==============================================================================
+
+# Four-state reset simulation, each reset port cut from its synchronizer
+[[fault]]
+name    = "reset_sim_no_cfg_reset"
+patch   = "tests/faults/no_cfg_reset.patch"
+command = "make reset-sim"
+says    = "FAIL  four-state start"
+
+[[fault]]
+name    = "reset_sim_no_core_reset"
+patch   = "tests/faults/no_core_reset.patch"
+command = "make reset-sim"
+says    = "FAIL  four-state start"
+
+# Scan shift of the routed netlist, chain 5 cut at its first flop. The odb is
+# not rebuilt, because the check reads only the netlist and the chain list.
+[[fault]]
+name    = "scan_shift_broken_chain"
+build   = "python3 tests/faults/damage_layout.py break-chain --chain 5"
+command = "make -o build/final/6_final.odb scan-shift"
+says    = "scan shift FAIL: 1 of 16 chains"
+needs   = ["build/final/6_final.v", "build/place/scan_chains.txt"]
+
+# Floorplan check on the placed DEF, one macro mirrored about the x axis and
+# one west pin moved to the north edge
+[[fault]]
+name    = "floorplan_macro_mirrored"
+build   = "python3 tests/faults/damage_layout.py mirror-macro --macro g_bank[10].u_sram.u_ram --orient FS"
+command = "make -o build/place/3_place.odb check-floorplan"
+says    = "FAIL  macro_orient"
+needs   = ["build/place/3_place.def"]
+
+[[fault]]
+name    = "floorplan_north_pin"
+build   = "python3 tests/faults/damage_layout.py north-pin --pin s_axis_tdata[0]"
+command = "make -o build/place/3_place.odb check-floorplan"
+says    = "FAIL  north_edge"
+needs   = ["build/place/3_place.def"]
+
+# Latency bench, one more register stage in every lane
+[[fault]]
+name    = "latency_extra_stage"
+patch   = "tests/faults/extra_lane_stage.patch"
+command = "make latency"
+says    = "most 12 cycles from grant to port"

@@ -185,17 +185,21 @@ module tmap_reset_tb;
   end
 
   // A domain is held from its third edge after the fall to its second edge
-  // after the rise. It is armed once its first reset has taken effect, and
-  // its control outputs must be known from then on.
+  // after the rise. A fall that no edge has seen yet leaves the counts of
+  // the last reset, which must not open the window. A domain is armed once
+  // its first reset has taken effect, and its control outputs must be known
+  // from then on.
   bit core_armed = 1'b0;
   bit cfg_armed  = 1'b0;
 
   function automatic bit core_held();
-    return core_low_edges >= TAKE_EDGES && (core_rst_n === 1'b0 || core_high_edges <= END_EDGES);
+    return core_low_edges >= TAKE_EDGES
+        && ((core_rst_n === 1'b0) ? core_high_edges == 0 : core_high_edges <= END_EDGES);
   endfunction
 
   function automatic bit cfg_held();
-    return cfg_low_edges >= TAKE_EDGES && (cfg_rst_n === 1'b0 || cfg_high_edges <= END_EDGES);
+    return cfg_low_edges >= TAKE_EDGES
+        && ((cfg_rst_n === 1'b0) ? cfg_high_edges == 0 : cfg_high_edges <= END_EDGES);
   endfunction
 
   // ===========================================================================
