@@ -2,9 +2,9 @@
 .. r03_scan_stitched.rst : placement with the scan chains stitched
 .. =============================================================================
 
-====================================
+=====================================
 Run r03: placement with stitched scan
-====================================
+=====================================
 
 1 Change
 ========

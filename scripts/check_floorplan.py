@@ -22,6 +22,8 @@ MACRO_MASTER          = "fakeram7_256x256"
 MACRO_COUNT           = 16
 MACRO_ORIENTATIONS    = {"N": "R0", "FN": "MY"}
 CHANNEL_MIN_UM        = 15.0
+# widest channel between the two macros of a pair
+PAIR_CHANNEL_MAX_UM = 40.0
 KEEPOUT_LAYERS        = {"M1", "M2", "M3", "M4"}
 SIGNAL_LAYERS         = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CORE_CHAINS           = 14
@@ -529,6 +531,29 @@ def check_macros(report, design, library, core):
   report.item("macro_channel", not blocked,
               f"{len(boxes) - len(blocked)} macros with {CHANNEL_MIN_UM:g} um free in front of their pins"
               + (f", blocked: {', '.join(sorted(blocked)[:5])}" if blocked else ""))
+
+  # The two macros of a tier face each other across their pair's channel, so
+  # each one's pins must look at a partner whose pins look back.
+  edges = {name: pin_edge(library, macros[name][0], macros[name][1][2]) for name in boxes}
+  alone = []
+  for name, box in boxes.items():
+    partners = []
+    for key, other in boxes.items():
+      if key == name or other[1] >= box[3] or other[3] <= box[1]:
+        continue
+      if edges[name] == "east" and edges[key] == "west":
+        gap = other[0] - box[2]
+      elif edges[name] == "west" and edges[key] == "east":
+        gap = box[0] - other[2]
+      else:
+        continue
+      if CHANNEL_MIN_UM <= gap <= PAIR_CHANNEL_MAX_UM:
+        partners.append(key)
+    if not partners:
+      alone.append(name)
+  report.item("macro_pairs", not alone,
+              f"{len(boxes) - len(alone)} macros face a partner across a channel of at most "
+              f"{PAIR_CHANNEL_MAX_UM:g} um" + (f", facing none: {', '.join(sorted(alone)[:5])}" if alone else ""))
 
 
 def check_layers(report, design, settings):

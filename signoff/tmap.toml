@@ -79,3 +79,10 @@ name    = "latency_extra_stage"
 patch   = "tests/faults/extra_lane_stage.patch"
 command = "make latency"
 says    = "most 12 cycles from grant to port"
+
+[[fault]]
+name    = "floorplan_macro_facing_hub"
+build   = "python3 tests/faults/damage_layout.py mirror-macro --macro g_bank[10].u_sram.u_ram --orient FN"
+command = "make -o build/place/3_place.odb check-floorplan"
+says    = "FAIL  macro_pairs"
+needs   = ["build/place/3_place.def"]
