@@ -422,6 +422,8 @@ floorplan_north_pin       damage_layout.py north-pin: s_axis_tdata[0]   ``make -
                           moved to the middle of the north edge         check-floorplan``
 latency_extra_stage       extra_lane_stage.patch: one more register     ``make latency``                            ``most 12 cycles from grant to port``
                           stage in every lane
+floorplan_macro_to_hub    damage_layout.py mirror-macro: bank 10's      ``make -o build/place/3_place.odb           ``FAIL  macro_pairs``
+                          SRAM turned from R0 to MY (FN)                check-floorplan``
 ========================  ============================================  ==========================================  ======================================
 
 The layout faults name their damaged file under ``needs``, because the
@@ -449,11 +451,14 @@ configuration, ``signoff run CONFIG --only faults``. It gave "PASS faults 6
 of 6 items passed, 55 s".
 
 A macro mirrored the other way about its own axis (bank 10's SRAM turned
-from R0 to MY, pins away from the channel of its pair) passes the floorplan
-check. The SRAMs of the middle tier beside the hub, and those of the outer
-columns beside a strip, then face an area that is free for 15 um, which is
-all that the channel check asks. It is not a fault entry, because it would
-not turn the check to fail (section 9).
+from R0 to MY, pins away from the channel of its pair) first passed the
+floorplan check, because it then faced an area free for 15 um, which was all
+that the channel check asked. The check now also asks that each macro's pins
+face a partner whose pins face back across a channel of at most 40 um
+(macro_pairs). By hand on a copy of the placed DEF, the case then failed
+with "FAIL  macro_pairs 14 macros face a partner", and it is the seventh
+fault entry. The faults check with all seven entries runs in the whole
+sign-off run.
 
 7 Commands
 ==========
@@ -503,7 +508,5 @@ The open items are listed below.
 Item                                        State
 ==========================================  ==========================================================
 Mutant 90                                   Survivor without a completed proof (section 4.4).
-Macro mirrored R0 to MY                     Not seen by the floorplan check, which asks only for
-                                            15 um free in front of the pins (section 6).
 Gate-level and four-state bench runs        Not run for this document.
 ==========================================  ==========================================================

@@ -81,7 +81,7 @@ command = "make latency"
 says    = "most 12 cycles from grant to port"
 
 [[fault]]
-name    = "floorplan_macro_facing_hub"
+name    = "floorplan_macro_to_hub"
 build   = "python3 tests/faults/damage_layout.py mirror-macro --macro g_bank[10].u_sram.u_ram --orient FN"
 command = "make -o build/place/3_place.odb check-floorplan"
 says    = "FAIL  macro_pairs"
