@@ -121,19 +121,17 @@ Case  Failing case                                  Severity  Fix               
 ====  ============================================  ========  ==============================================  ===================================
 1     The forced cycle's flag                       high      The flag stays the registered request (wr_req   ``make model`` (grant_eco: the hub
       ``write_waiting_q[b]`` was not defined.                 of the cycle before), because the ECO may add   never takes a read that its bank
-      LANES = 2, a four-stream RU, lanes on banks             only 2 flops. Sections 7.2, 7.3 and 9.2 and     did not grant), ECO revision
-      0 and 1, then 2 and 3, in turn. The words of            the port document state its consequences. In a  ``+test=no_pause`` (every beat
-      banks 0, 2 and 1 are refused in turn, so                forced cycle every lane on a flagged bank       against the model), ECO equivalence
-      cycle c+3 is forced with banks 1 and 2                  loses. A flagged bank whose word was written    proof. The 12-cycle latency: not
-      flagged. Bank 2's word was written at c+2,              in the cycle before makes the read, and the     covered
-      so its arbiter grants lane 0, the window                window drops it. The window's refusal equals
-      refuses lane 0 from the flag alone, and the             the arbiters' only where a write is made, and
-      port document gave bank 2 to the lanes. In              the hub never accepts a read that a bank did
-      an eight-stream tone the same flag costs a              not make. A new word behind a word that
-      read cycle, 12 cycles from grant to port,               requested in the cycle before is forced at
-      with no write on the bank                               once. A tone held up by a forced cycle, and a
-                                                              tone that begins soon after it, can take 12
-                                                              cycles at LANES = 2
+      LANES = 2, a four-stream RU, lanes on banks             only 2 flops. The ECO's RTL was changed so      did not grant), ECO revision
+      0 and 1, then 2 and 3, in turn. The words of            that the window takes the requests of lanes on  ``+test=no_pause`` (every beat
+      banks 0, 2 and 1 are refused in turn, so                a forced (flagged) bank off lane_req, and the   against the model), ECO equivalence
+      cycle c+3 is forced with banks 1 and 2                  arbiters stay as in the base. A forced bank     proof. The 12-cycle latency: not
+      flagged. Bank 2's word was written at c+2,              then writes its word or is idle, and the        covered
+      so its arbiter grants lane 0, the window                window's refusal equals the arbiters' in every
+      refuses lane 0 from the flag alone, and the             forced cycle. Sections 7.2 and 7.3 and the
+      port document gave bank 2 to the lanes. In              port document state it. A tone held up by a
+      an eight-stream tone the same flag costs a              forced cycle, and a tone that begins soon
+      read cycle, 12 cycles from grant to port,               after it, can take 12 cycles at LANES = 2
+      with no write on the bank
 2     The port document's rule (the cycle after     medium    The port document defines a forced cycle as a   ``make model`` (grant_eco), ECO
       three consecutive cycles with a refused                 cycle in which the shared count is 3 and        revision ``+test=no_pause`` (no
       word) leaves out the clear after a forced               states that the count clears after every        full word refused in more than four
@@ -156,16 +154,16 @@ Case  Failing case                                  Severity  Fix               
                                                               and section 7.3 the forced cycles of the ECO
                                                               revision that can break it
 4     The SRAM equations of section 7.2 were not    low       Section 7.2 sets read when some lane requests   ECO revision ``+test=no_pause``
-      amended for the forced write. In a forced               the bank and, in the ECO revision, the bank is  (forced writes read back against
-      cycle with lane 0 on bank 5, and bank 5's               not forced. Section 7.3 defines a forced bank   the model), ECO equivalence proof.
-      word flagged and requesting, they give a                (flag and wr_req), which gets ce = 1, we = 1    An assertion on the SRAM pins: not
-      read at the lane's address, while section               and addr = wr_addr                              covered
+      amended for the forced write. In a forced               the bank, and in the ECO revision no lane       (forced writes read back against
+      cycle with lane 0 on bank 5, and bank 5's               requests a forced bank, so the equations hold   the model), ECO equivalence proof.
+      word flagged and requesting, they give a                unchanged: the forced write gets ce = 1,        An assertion on the SRAM pins: not
+      read at the lane's address, while section               we = 1 and addr = wr_addr                       covered
       7.3 gives the bank to the write
 5     The chain and place of the two new count      low       Section 7.3: the flops sit on the hub leaf and  scan shift simulation of the ECO
-      flops were not given, so the scan shift                 join the nearest core_clk chain, each stitched  revision through every chain: not
-      simulation of the ECO revision cannot                   in just ahead of the scan flop nearest to it.   covered at this revision, because
-      predict the length of the chain that takes              That chain grows by one per flop, and every     the ECO layout has not yet written
-      them                                                    other chain keeps its base length. The ECO      its chain list
+      flops were not given, so the scan shift                 join the nearest core_clk chain, each stitched  revision through every chain, on
+      simulation of the ECO revision cannot                   in just ahead of the scan flop nearest to it.   its routed netlist and chain list
+      predict the length of the chain that takes              That chain grows by one per flop, and every     (``make eco-own-checks``)
+      them                                                    other chain keeps its base length. The ECO
                                                               revision's run record names the chain
 6     The ECO revision's throughput was not         low       Section 9.1: 1,968 words, each refused in at    ECO revision ``+test=workload``
       derived. For the symbol_cycles workload                 most four cycles, and three refused cycles for  (symbol_cycles) and

@@ -263,9 +263,9 @@ write                                       and WSTALL counts the cycle. ECO rev
                                             write request was high in the cycle before loses
                                             and retries in the next cycle, with every later
                                             pair of the window. The bank goes to its write if
-                                            a full word requests it. Otherwise the bank makes
-                                            the lowest lane's read, which is dropped. WSTALL
-                                            counts only refused writes, and a full word is
+                                            a full word requests it, and is idle otherwise,
+                                            since no lane requests it. WSTALL counts only
+                                            refused writes, and a full word is
                                             refused in at most four cycles in a row.
 Two lanes on one bank                       The lower lane (older pair) wins. The other pair
                                             and every later pair of the window retry in the

@@ -363,8 +363,8 @@ write, and among lanes the lowest lane index (the older pair in tone order)
 wins. The arbiter drives the SRAM as follows: ce = read or wr_req,
 we = not read and wr_req, addr = the lowest requesting lane's address on a
 read and wr_addr otherwise, wd = {64'b0, wr_data}. Here read is set when
-some lane requests bank b and, in the ECO revision, the bank is not forced
-to its write (section 7.3).
+some lane requests bank b. In the ECO revision a lane does not request a
+forced bank (section 7.3), and the arbiter is unchanged.
 
 The grant is one cycle, from the lane request registers through the arbiter
 to the SRAM pins, because a register stage there would halve the bank
@@ -417,31 +417,26 @@ The count therefore never passes 3 and needs no saturation.
 
 A forced cycle acts on the hub's flags ``write_waiting_q[b]``. The flag of
 bank b is wr_req[b] of the cycle before, and the core reset clears it. In a
-forced cycle bank b is flagged when its flag is set, and forced when it is
-flagged and wr_req[b] is also high. The arbiter gives a forced bank to its
-write, so read (section 7.2) is low and the SRAM gets ce = 1, we = 1 and
-addr = wr_addr. A forced write is not refused and does not count in WSTALL.
-A bank that is not forced follows section 7.2. A full word that first
-requests its bank in a forced cycle with its flag clear is therefore refused
-there if a lane reads that bank.
+forced cycle bank b is forced when its flag is set. The window takes the
+request of every lane whose pair lies in a forced bank off lane_req, the
+oldest pair included, and does not accept that pair. It takes this from the
+count and the 16 flags alone, beside the bank compare of section 7.2, and
+needs no grant from the arbiters. The arbiters are those of the base
+revision, so a forced bank sees no read and has one of two outcomes.
 
-The window refuses every lane that requests a flagged bank, the oldest pair
-included. It takes this refusal from the count and the 16 flags alone,
-beside the bank compare of section 7.2, and needs no grant from the
-arbiters. Because the flag is the request of the cycle before, a flagged
-bank has one of two outcomes.
+* Its word still requests. The write wins the bank, and the SRAM gets
+  ce = 1, we = 1 and addr = wr_addr.
+* Its word was written in the cycle before and no new word requests. The
+  bank is idle (ce = 0).
 
-* Its word still requests. The write wins the bank, and the window's
-  refusal is the arbiter's.
-* Its word was written in the cycle before and no new word requests. No
-  write is made, the arbiter grants the bank to the lowest requesting lane
-  as in section 7.2, and the window drops that read.
-
-The window's refusal therefore equals the arbiters' only where a write is
-made, and the hub never accepts a read that a bank did not make. A lane
-that loses retries its pair in the next cycle, and every later pair of the
-window is requested again, as in section 7.2. When lane 0 loses, the window
-does not advance in that cycle.
+A forced write is not refused and does not count in WSTALL. A bank that is
+not forced follows section 7.2, so a full word that first requests its bank
+in a forced cycle with its flag clear is refused there if a lane reads that
+bank. The window's refusal equals the arbiters' in every forced cycle, and
+the hub never accepts a read that a bank did not make. A lane that loses
+retries its pair in the next cycle, and every later pair of the window is
+requested again, as in section 7.2. When lane 0 loses, the window does not
+advance in that cycle.
 
 The flag is also set for a new word at its first request when the word
 before it on the same bank requested in the cycle before. The gather moves
@@ -454,7 +449,7 @@ refused in at most four consecutive cycles. The worst case is a word that
 first requests its bank in a forced cycle, with its flag clear, while a lane
 reads that bank. It is refused there, refused in the next three cycles while
 the count climbs to 3, and written in the forced cycle after them. The
-oldest pair is refused only in a forced cycle on a flagged bank, so it loses
+oldest pair is refused only in a forced cycle on a forced bank, so it loses
 at most one cycle. A pair first requested at lane i loses at most i cycles
 to older pairs on its bank, plus one for each forced cycle that refuses it
 or an older pair. The longest waits in refused cycles are given below. The
@@ -475,7 +470,7 @@ In the base revision a full word waits for as long as lanes keep reading its
 bank.
 
 A forced cycle that refuses a lane costs the lanes at most one cycle, also
-on a flagged bank that makes no write. The tone whose pair is refused
+on a forced bank that makes no write. The tone whose pair is refused
 spreads its reads over one more cycle, so at LANES = 2 an eight-stream tone
 can reach its beat 12 cycles after its first grant, one above the bound of
 section 9.2. When the refused lane is not lane 0, the window advances by
@@ -488,7 +483,9 @@ takes 12 cycles. Every other tone keeps the bound of section 9.2, because
 its first read is in lane 0 and none of its reads is refused.
 
 The leaf enable is widened with "count not zero". The change adds 2 flops
-and about 70 gates, two in each arbiter and the rest in the hub. The two
+and their next-state logic on the hub leaf, and in the hub the select of
+each lane's flag and the gate that takes its request off. The arbiters do
+not change. The two
 count flops sit on the hub leaf and join the nearest core_clk scan chain.
 Each is stitched in just ahead of the scan flop nearest to it, so the chain
 that takes it grows by one, and every other chain keeps its base length.

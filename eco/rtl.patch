@@ -70,85 +70,6 @@ diff -ruN a/rtl/tmap.sv b/rtl/tmap.sv
      .wstall_count  (wstall_count)
    );
  
-@@ -392,19 +396,21 @@
-     );
- 
-     tmap_arbiter #(.LANES(LANES), .BANK(bank)) u_arbiter (
--      .rst          (core_rst),
--      .lane_req     (lane_req),
--      .lane_bank    (lane_bank),
--      .lane_addr    (lane_addr),
--      .wr_req       (wr_req[bank]),
--      .wr_addr      (wr_addr),
--      .wr_data      (wr_data),
--      .wr_grant     (wr_grant),
--      .ce           (ram_ce),
--      .we           (ram_we),
--      .addr         (ram_addr),
--      .wdata        (ram_wdata),
--      .enable_clock (ram_enable)
-+      .rst           (core_rst),
-+      .lane_req      (lane_req),
-+      .lane_bank     (lane_bank),
-+      .lane_addr     (lane_addr),
-+      .wr_req        (wr_req[bank]),
-+      .wr_addr       (wr_addr),
-+      .wr_data       (wr_data),
-+      .wr_grant      (wr_grant),
-+      .write_force   (write_force),
-+      .write_waiting (write_waiting[bank]),
-+      .ce            (ram_ce),
-+      .we            (ram_we),
-+      .addr          (ram_addr),
-+      .wdata         (ram_wdata),
-+      .enable_clock  (ram_enable)
-     );
- 
-     tmap_sram u_sram (
-diff -ruN a/rtl/tmap_arbiter.sv b/rtl/tmap_arbiter.sv
---- a/rtl/tmap_arbiter.sv
-+++ b/rtl/tmap_arbiter.sv
-@@ -21,6 +21,10 @@
-   input  logic [WORD_BITS-1:0]  wr_data,
-   output logic                  wr_grant,
- 
-+  // forced write from the hub leaf
-+  input  logic                  write_force,
-+  input  logic                  write_waiting,
-+
-   // SRAM pins
-   output logic                  ce,
-   output logic                  we,
-@@ -33,13 +37,19 @@
- 
-   logic [LANES-1:0] hit;
-   logic [LANES-1:0] first_hit;
-+  logic             write_first;
-   logic             read;
-   logic [7:0]       read_addr;
- 
-+  // A forced write takes the bank from every lane. The force takes the hub's
-+  // registered flag as well, because the window refuses its pairs from that
-+  // flag and must never take a read that the bank did not do.
-+  assign write_first = write_force & write_waiting & wr_req;
-+
-   // lowest requesting lane
-   always_comb begin
-     for (int i = 0; i < LANES; i++) begin
--      hit[i] = lane_req[i] && (lane_bank[i] == BANK_INDEX);
-+      hit[i] = lane_req[i] && (lane_bank[i] == BANK_INDEX) && !write_first;
-     end
-     first_hit = hit & ~(hit - LANES'(1));
-     read      = |hit;
-@@ -49,7 +59,7 @@
-     end
-   end
- 
--  // a read always wins over the waiting write
-+  // otherwise a read wins over the waiting write
-   assign ce           = read | wr_req;
-   assign we           = ~read & wr_req;
-   assign addr         = read ? read_addr : wr_addr;
 diff -ruN a/rtl/tmap_window.sv b/rtl/tmap_window.sv
 --- a/rtl/tmap_window.sv
 +++ b/rtl/tmap_window.sv
@@ -163,7 +84,7 @@ diff -ruN a/rtl/tmap_window.sv b/rtl/tmap_window.sv
    // request registers
    output logic [LANES-1:0]                    lane_req,
    output logic [LANES-1:0][3:0]               lane_bank,
-@@ -71,17 +75,27 @@
+@@ -71,17 +75,32 @@
    // Grants and accepted run
    // ===========================================================================
  
@@ -182,24 +103,38 @@ diff -ruN a/rtl/tmap_window.sv b/rtl/tmap_window.sv
    logic [LANE_BITS-1:0] accepted_count;
  
 +  // The force and the flags are registers, so this select runs beside the
-+  // bank compare and waits for no grant.
++  // bank compare and waits for no grant. A lane on a forced bank neither
++  // requests it nor is accepted, so the bank's arbiter gives the cycle to its
++  // waiting write.
++  logic [LANES-1:0] request;
++
 +  always_comb begin
 +    for (int i = 0; i < LANES; i++) begin
 +      bank_forced[i] = write_force & write_waiting[window_q[i].bank];
++      request[i]     = window_valid_q[i] & ~bank_forced[i];
 +    end
 +  end
 +
    always_comb begin
      for (int i = 0; i < LANES; i++) begin
 -      accepted[i] = window_valid_q[i];
-+      accepted[i] = window_valid_q[i] & ~bank_forced[i];
++      accepted[i] = request[i];
        for (int j = 0; j < i; j++) begin
          if (window_q[j].bank == window_q[i].bank) begin
            accepted[i] = 1'b0;
+@@ -240,7 +259,7 @@
+ 
+   always_comb begin
+     for (int i = 0; i < LANES; i++) begin
+-      lane_req[i]  = window_valid_q[i];
++      lane_req[i]  = request[i];
+       lane_bank[i] = window_q[i].bank;
+       lane_addr[i] = window_q[i].addr;
+     end
 diff -ruN a/rtl/tmap_write_stall.sv b/rtl/tmap_write_stall.sv
 --- a/rtl/tmap_write_stall.sv
 +++ b/rtl/tmap_write_stall.sv
-@@ -16,16 +16,19 @@
+@@ -16,6 +16,7 @@
    input  logic [LANES-1:0][3:0] lane_bank,
  
    output logic [BANKS-1:0]      write_waiting,
@@ -207,11 +142,7 @@ diff -ruN a/rtl/tmap_write_stall.sv b/rtl/tmap_write_stall.sv
    output logic [15:0]           wstall_count
  );
  
-   logic [BANKS-1:0] bank_read;
-+  logic [BANKS-1:0] bank_forced;
-   logic             refused;
-   logic             leaf_enable;
-   logic             leaf_clk;
+@@ -26,6 +27,7 @@
  
    logic [BANKS-1:0] write_waiting_q;
    logic             refused_q;
@@ -219,13 +150,8 @@ diff -ruN a/rtl/tmap_write_stall.sv b/rtl/tmap_write_stall.sv
    logic [15:0]      wstall_count_q;
  
    // ===========================================================================
-@@ -39,16 +42,20 @@
-         bank_read[lane_bank[i]] = 1'b1;
-       end
-     end
--    refused = |(wr_req & bank_read);
-+    bank_forced = write_waiting_q & {BANKS{write_force}};
-+    refused     = |(wr_req & bank_read & ~bank_forced);
+@@ -42,13 +44,16 @@
+     refused = |(wr_req & bank_read);
    end
  
 +  // every waiting write wins after three refused cycles
@@ -242,7 +168,7 @@ diff -ruN a/rtl/tmap_write_stall.sv b/rtl/tmap_write_stall.sv
  
    tmap_clock_gate u_gate (
      .clk         (clk),
-@@ -61,10 +68,16 @@
+@@ -61,10 +66,16 @@
      if (rst) begin
        write_waiting_q <= '0;
        refused_q       <= 1'b0;
