@@ -119,22 +119,22 @@ those of the specification.
 ====  ============================================  ========  ==============================================  ===================================
 Case  Failing case                                  Severity  Fix                                             Covered by
 ====  ============================================  ========  ==============================================  ===================================
-1     The forced cycle's flag                       high      The flag stays the registered request (wr_req   ``make model`` (grant_eco: the hub
-      ``write_waiting_q[b]`` was not defined.                 of the cycle before), because the ECO may add   never takes a read that its bank
-      LANES = 2, a four-stream RU, lanes on banks             only 2 flops. The ECO's RTL was changed so      did not grant), ECO revision
-      0 and 1, then 2 and 3, in turn. The words of            that the window takes the requests of lanes on  ``+test=no_pause`` (every beat
-      banks 0, 2 and 1 are refused in turn, so                a forced (flagged) bank off lane_req, and the   against the model), ECO equivalence
-      cycle c+3 is forced with banks 1 and 2                  arbiters stay as in the base. A forced bank     proof. The 12-cycle latency: not
-      flagged. Bank 2's word was written at c+2,              then writes its word or is idle, and the        covered
-      so its arbiter grants lane 0, the window                window's refusal equals the arbiters' in every
-      refuses lane 0 from the flag alone, and the             forced cycle. Sections 7.2 and 7.3 and the
-      port document gave bank 2 to the lanes. In              port document state it. A tone held up by a
-      an eight-stream tone the same flag costs a              forced cycle, and a tone that begins soon
-      read cycle, 12 cycles from grant to port,               after it, can take 12 cycles at LANES = 2
+1     The forced cycle's flag                       high      The ECO's RTL was changed: a forced cycle       ``make model`` (grant_eco: the hub
+      ``write_waiting_q[b]`` was not defined.                 takes every lane's request off, so every        never takes a read that its bank
+      LANES = 2, a four-stream RU, lanes on banks             waiting write wins its bank and the window      did not grant), ECO revision
+      0 and 1, then 2 and 3, in turn. The words of            refuses every pair from the count alone. The    ``+test=no_pause`` (every beat
+      banks 0, 2 and 1 are refused in turn, so                flags decide nothing in a forced cycle, and     against the model), ECO equivalence
+      cycle c+3 is forced with banks 1 and 2                  the arbiters stay as in the base. Sections 7.2  proof. The 12-cycle latency: not
+      flagged. Bank 2's word was written at c+2,              and 7.3 and the port document state it. A tone  covered
+      so its arbiter grants lane 0, the window                whose reads a forced cycle interrupts can take
+      refuses lane 0 from the flag alone, and the             12 cycles at LANES = 2
+      port document gave bank 2 to the lanes. In
+      an eight-stream tone the same flag costs a
+      read cycle, 12 cycles from grant to port,
       with no write on the bank
 2     The port document's rule (the cycle after     medium    The port document defines a forced cycle as a   ``make model`` (grant_eco), ECO
       three consecutive cycles with a refused                 cycle in which the shared count is 3 and        revision ``+test=no_pause`` (no
-      word) leaves out the clear after a forced               states that the count clears after every        full word refused in more than four
+      word) leaves out the clear after a forced               states that the count clears after every        full word refused in more than three
       cycle. LANES = 2, a two-stream RU, lanes on             forced cycle. Section 7.3 counts the three      cycles in a row)
       banks 0 and 1 in every cycle. Bank 0's word             refused cycles from the cycle after the last
       is written in the forced cycle c+3, and bank            forced cycle or core reset
@@ -155,8 +155,8 @@ Case  Failing case                                  Severity  Fix               
                                                               revision that can break it
 4     The SRAM equations of section 7.2 were not    low       Section 7.2 sets read when some lane requests   ECO revision ``+test=no_pause``
       amended for the forced write. In a forced               the bank, and in the ECO revision no lane       (forced writes read back against
-      cycle with lane 0 on bank 5, and bank 5's               requests a forced bank, so the equations hold   the model), ECO equivalence proof.
-      word flagged and requesting, they give a                unchanged: the forced write gets ce = 1,        An assertion on the SRAM pins: not
+      cycle with lane 0 on bank 5, and bank 5's               requests in a forced cycle, so the equations    the model), ECO equivalence proof.
+      word flagged and requesting, they give a                hold unchanged: the forced write gets ce = 1,   An assertion on the SRAM pins: not
       read at the lane's address, while section               we = 1 and addr = wr_addr                       covered
       7.3 gives the bank to the write
 5     The chain and place of the two new count      low       Section 7.3: the flops sit on the hub leaf and  scan shift simulation of the ECO
@@ -166,11 +166,11 @@ Case  Failing case                                  Severity  Fix               
       them                                                    other chain keeps its base length. The ECO
                                                               revision's run record names the chain
 6     The ECO revision's throughput was not         low       Section 9.1: 1,968 words, each refused in at    ECO revision ``+test=workload``
-      derived. For the symbol_cycles workload                 most four cycles, and three refused cycles for  (symbol_cycles) and
-      (LANES = 2, eight-stream 4x996 symbols, the             every forced cycle allow at most 2,624 forced   ``+test=no_pause``. Neither reaches
-      next symbol at full rate) section 9.1 gave              cycles, so the symbol takes at most 15,856 +    the worst case of the bound
-      about 15,900 cycles, and section 7.3 only               2,624 = 18,480 cycles plus the pipeline,
-      one cycle per forced cycle                              within 20,060
+      derived. For the symbol_cycles workload                 most three cycles, and three refused cycles     (symbol_cycles) and
+      (LANES = 2, eight-stream 4x996 symbols, the             for every forced cycle allow at most 1,968      ``+test=no_pause``. Neither reaches
+      next symbol at full rate) section 9.1 gave              forced cycles, so the symbol takes at most      the worst case of the bound
+      about 15,900 cycles, and section 7.3 only               15,856 + 1,968 = 17,824 cycles plus the
+      one cycle per forced cycle                              pipeline, within 20,060
 ====  ============================================  ========  ==============================================  ===================================
 
 The fix proposed for case 1, a flag set only by a refused write, was not
@@ -207,7 +207,9 @@ on a flagged bank without a
 write, LANES = 2
 ================================  ========  ==============================================
 
-The backpressure run was left out of the monitor's figures, because
-m_axis_tready is low in it. The forced cycle of the last run was driven into
+The two ECO rows ran on the ECO's first RTL patch, whose forced cycle
+refused only the lanes on flagged banks. They were not repeated on the final
+patch, in which a forced cycle refuses every lane. The backpressure run was
+left out of the monitor's figures, because m_axis_tready is low in it. The forced cycle of the last run was driven into
 the design by the simulator. No bench run of the project gave a tone above
 11 cycles with m_axis_tready high.

@@ -91,10 +91,9 @@ In the base revision the encoder must pause at each symbol boundary until the
 lanes have released the parity, which lets the waiting full words drain.
 Without the pause the grant rule puts no bound on a full word's wait while
 lanes read its bank, and the parser stops once that bank's filling word is
-complete too. In the ECO
-revision the encoder need not pause, and it may send the first beat of a
+complete too. In the ECO revision the encoder need not pause, and it may send the first beat of a
 symbol in the cycle after the last beat of the symbol before. A full word is
-then refused its bank in at most four consecutive cycles (section 7.3 of the
+then refused its bank in at most three consecutive cycles (section 7.3 of the
 specification).
 
 2.3 Bit count mismatch
@@ -259,14 +258,12 @@ write                                       and WSTALL counts the cycle. ECO rev
                                             specification is 3. The count clears after every
                                             forced cycle, so no refused cycle up to and
                                             including a forced cycle counts towards the next
-                                            one. In a forced cycle every lane on a bank whose
-                                            write request was high in the cycle before loses
-                                            and retries in the next cycle, with every later
-                                            pair of the window. The bank goes to its write if
-                                            a full word requests it, and is idle otherwise,
-                                            since no lane requests it. WSTALL counts only
-                                            refused writes, and a full word is
-                                            refused in at most four cycles in a row.
+                                            one. In a forced cycle no lane requests a bank,
+                                            every bank with a waiting full word writes it,
+                                            and every lane retries in the next cycle with
+                                            every later pair of the window. WSTALL counts
+                                            only refused writes, and a full word is refused
+                                            in at most three cycles in a row.
 Two lanes on one bank                       The lower lane (older pair) wins. The other pair
                                             and every later pair of the window retry in the
                                             next cycle.

@@ -23,11 +23,12 @@ four threads.
 Run                        Switches                     States          Time     Result
 =========================  ===========================  ==============  =======  ============================
 ownership                  none                         12,661,632      85 s     no error
-grant_base                 ECO off                      2,268           < 1 s    no error
-grant_eco                  ECO on, write bound on       3,300           < 1 s    no error
+grant_base                 ECO off                      1,792           < 1 s    no error
+grant_eco                  ECO on, write bound of 3     2,164           < 1 s    no error
 grant_base_starve          ECO off, write bound on      stops at error  < 1 s    counterexample, expected
-grant_eco_unregistered     ECO on, force from wr_req    stops at error  < 1 s    counterexample, expected
-grant_eco_wait3            ECO on, write bound of 3     stops at error  < 1 s    counterexample, expected
+grant_eco_unregistered     ECO on, force per bank from  stops at error  < 1 s    counterexample, expected
+                           wr_req
+grant_eco_wait2            ECO on, write bound of 2     stops at error  < 1 s    counterexample, expected
 =========================  ===========================  ==============  =======  ============================
 
 1.1 Ownership model
@@ -82,9 +83,9 @@ The following properties are checked.
 * The hub never takes a read that its bank did not grant.
 * Pairs leave in order, with no loss or duplicate, and the window always
   holds consecutive pairs with the oldest at lane 0.
-* The oldest pair never waits more than four cycles.
+* The oldest pair never waits more than three cycles.
 * With the write bound switched on, no full word is refused its bank in more
-  than four cycles.
+  than three cycles.
 
 2 Results and decisions
 =======================
@@ -110,10 +111,11 @@ stated in the specification.
 5. The newest table copy is named by a pointer and a flag that says whether
    both copies are equal. Version numbers of a few bits compared for
    equality would alias when several commits land in one parity.
-6. In the ECO's forced cycle an arbiter forces only a write that is also
-   set in the hub's registered write-waiting flags. A full word that arrived
-   in the cycle before waits for the next count. The stall count returns to
-   zero after the forced cycle, which gives the bound of four refused cycles.
+6. In the ECO's forced cycle no lane requests, so every waiting write wins
+   its bank and the hub refuses every pair from the count alone. A force per
+   bank taken from the gather's request is refused by the model (next
+   section). The stall count returns to zero after the forced cycle, which
+   gives the bound of three refused cycles.
 
 3 Counterexamples
 =================
@@ -126,16 +128,16 @@ Model run                   Counterexample                                    Te
 grant_base_starve           Reads on one bank continue every cycle, and the   Base revision with the encoder not
                             full word of that bank is refused without end.    pausing: a one-stream RU read from one
                             This is the known reason for the ECO.             bank while its words fill. WSTALL grows.
-grant_eco_unregistered      A full word arrives one cycle before the count    ECO revision: a full word arriving one
-                            reaches three. The arbiter forces it while the    cycle before a forced cycle at a bank
-                            hub, whose flag is not yet set, takes the lane    that a lane reads. Every tone must match
-                            read as granted and passes on a word never read.  the reference model.
+grant_eco_unregistered      Rule with a force per bank. A full word arrives   Not a bench run: the ECO revision's
+                            one cycle before the count reaches three. The     rule refuses every lane in a forced
+                            arbiter forces it while the hub, whose flag is    cycle, which the grant_eco run checks.
+                            not yet set, takes the lane read as granted.
 ownership (first version)   A strobe during a table load consumed the         Strobe between wr_open and wr_go. The
                             symbol whose copy was loading, and the check on   zero symbol is sent, the input is
                             the load failed.                                  discarded, and the next symbol is normal.
-grant_eco with a bound of   A full word that arrives in a forced cycle is     ECO starvation run: no full word waits
-three                       refused, the count restarts from zero, and the    more than four refused cycles.
-                            word is refused in four cycles in all.
+grant_eco with a bound of   A full word refused in three cycles in a row is   ECO revision ``+test=no_pause``: no
+two                         written in the forced cycle after them, so it     full word is refused in more than
+                            waits three.                                      three cycles in a row.
 ==========================  ================================================  =========================================
 
 Three seeded faults in the ownership model were each caught: releasing a

@@ -363,8 +363,8 @@ write, and among lanes the lowest lane index (the older pair in tone order)
 wins. The arbiter drives the SRAM as follows: ce = read or wr_req,
 we = not read and wr_req, addr = the lowest requesting lane's address on a
 read and wr_addr otherwise, wd = {64'b0, wr_data}. Here read is set when
-some lane requests bank b. In the ECO revision a lane does not request a
-forced bank (section 7.3), and the arbiter is unchanged.
+some lane requests bank b. In the ECO revision no lane requests in a forced
+cycle (section 7.3), and the arbiter is unchanged.
 
 The grant is one cycle, from the lane request registers through the arbiter
 to the SRAM pins, because a register stage there would halve the bank
@@ -415,52 +415,32 @@ consecutive cycles with a refused word, counted from the cycle after the last
 forced cycle or core reset, because a forced cycle always clears the count.
 The count therefore never passes 3 and needs no saturation.
 
-A forced cycle acts on the hub's flags ``write_waiting_q[b]``. The flag of
-bank b is wr_req[b] of the cycle before, and the core reset clears it. In a
-forced cycle bank b is forced when its flag is set. The window takes the
-request of every lane whose pair lies in a forced bank off lane_req, the
-oldest pair included, and does not accept that pair. It takes this from the
-count and the 16 flags alone, beside the bank compare of section 7.2, and
-needs no grant from the arbiters. The arbiters are those of the base
-revision, so a forced bank sees no read and has one of two outcomes.
-
-* Its word still requests. The write wins the bank, and the SRAM gets
-  ce = 1, we = 1 and addr = wr_addr.
-* Its word was written in the cycle before and no new word requests. The
-  bank is idle (ce = 0).
-
-A forced write is not refused and does not count in WSTALL. A bank that is
-not forced follows section 7.2, so a full word that first requests its bank
-in a forced cycle with its flag clear is refused there if a lane reads that
-bank. The window's refusal equals the arbiters' in every forced cycle, and
-the hub never accepts a read that a bank did not make. A lane that loses
-retries its pair in the next cycle, and every later pair of the window is
-requested again, as in section 7.2. When lane 0 loses, the window does not
-advance in that cycle.
-
-The flag is also set for a new word at its first request when the word
-before it on the same bank requested in the cycle before. The gather moves
-its next word up in the cycle in which the full word is written, so wr_req
-stays high, and if the next cycle is forced the new word is written at once.
+In a forced cycle the window takes every lane's request off lane_req, the
+oldest pair included, and accepts no pair. It takes this from the count
+alone, which is a register, so no grant returns from the arbiters and the
+hub never accepts a read that a bank did not make. The arbiters are those of
+the base revision, so no bank sees a read and every bank whose gather has a
+full word waiting (wr_req) writes it: the SRAM gets ce = 1, we = 1 and
+addr = wr_addr. Every other bank is idle. No write is refused in a forced
+cycle, and none counts in WSTALL. Every lane retries its pair in the next
+cycle, with every later pair of the window, as in section 7.2, and the
+window does not advance in the forced cycle.
 
 Forced cycles are at least four cycles apart, because the count needs three
 refused cycles after a forced cycle to reach 3 again. A full word is
-refused in at most four consecutive cycles. The worst case is a word that
-first requests its bank in a forced cycle, with its flag clear, while a lane
-reads that bank. It is refused there, refused in the next three cycles while
-the count climbs to 3, and written in the forced cycle after them. The
-oldest pair is refused only in a forced cycle on a forced bank, so it loses
-at most one cycle. A pair first requested at lane i loses at most i cycles
-to older pairs on its bank, plus one for each forced cycle that refuses it
-or an older pair. The longest waits in refused cycles are given below. The
-grant model (section 17, ``make model``) holds every full word and the
-oldest pair to a bound of 4 cycles, and its variant with a bound of three
-finds a full word that waits four.
+refused in at most three consecutive cycles, because the third refused cycle
+in a row brings the count to 3 and the next cycle writes every waiting word.
+A pair first requested at lane i loses at most i cycles to older pairs on
+its bank, plus one for each forced cycle in its wait. The oldest pair loses
+only forced cycles, at most one in a row. The longest waits in refused
+cycles are given below. The grant model (section 17, ``make model``) holds
+every full word and the oldest pair to a bound of 3 cycles, and its variant
+with a bound of two finds a full word that waits three.
 
 =======================================  =============  =============
 Wait in refused cycles                   Base revision  ECO revision
 =======================================  =============  =============
-Full word                                read run       4
+Full word                                read run       3
 Oldest pair (lane 0)                     0              1
 Any pair, LANES = 2                      1              2
 Any pair, LANES = 4                      3              5
@@ -469,24 +449,17 @@ Any pair, LANES = 4                      3              5
 In the base revision a full word waits for as long as lanes keep reading its
 bank.
 
-A forced cycle that refuses a lane costs the lanes at most one cycle, also
-on a forced bank that makes no write. The tone whose pair is refused
-spreads its reads over one more cycle, so at LANES = 2 an eight-stream tone
-can reach its beat 12 cycles after its first grant, one above the bound of
-section 9.2. When the refused lane is not lane 0, the window advances by
-part of a tone's group of pairs. Until the walker next leaves a cycle
-without pairs (a full window queue, a tone without a read or a wait for
-packer room), the window then holds the end of one tone with the start of
-the next. A tone that begins in that time can begin in a lane other than
-lane 0, and at LANES = 2 an eight-stream tone that begins in lane 1 also
-takes 12 cycles. Every other tone keeps the bound of section 9.2, because
-its first read is in lane 0 and none of its reads is refused.
+A forced cycle costs the lanes one cycle. A tone whose reads are under way
+spreads them over one more cycle, so at LANES = 2 an eight-stream tone can
+reach its beat 12 cycles after its first grant, one above the bound of
+section 9.2. Every other tone keeps that bound, because the window advances
+by whole groups of pairs outside forced cycles and a tone's first read is
+then in lane 0.
 
 The leaf enable is widened with "count not zero". The change adds 2 flops
-and their next-state logic on the hub leaf, and in the hub the select of
-each lane's flag and the gate that takes its request off. The arbiters do
-not change. The two
-count flops sit on the hub leaf and join the nearest core_clk scan chain.
+and their next-state logic on the hub leaf, and in the hub one gate for each
+lane that takes its request off in a forced cycle. The arbiters and the
+flags do not change. The two count flops sit on the hub leaf and join the nearest core_clk scan chain.
 Each is stitched in just ahead of the scan flop nearest to it, so the chain
 that takes it grows by one, and every other chain keeps its base length.
 The ECO revision's run record names the chain and its new length.
@@ -553,8 +526,8 @@ tone up to LANES of them, and a tone with more read streams than LANES takes
 several groups in consecutive cycles. In the base revision the window
 accepts every group whole, because the streams of a tone lie in different
 banks. The window therefore never holds pairs of two tones, and the first
-read of every tone is in lane 0. In the ECO revision a forced cycle can
-break this for a few tones (section 7.3).
+read of every tone is in lane 0. In the ECO revision a forced cycle refuses
+every lane, so groups stay whole there too.
 
 For a data pair the lane address generator gives the bank, word and slot. For
 BCC the slot follows from section 5.3. For LDPC, output data tone p of a
@@ -577,11 +550,11 @@ With eight data streams two lanes move a 320 MHz symbol of one 4x996 RU in
 15,856 cycles (3,920 data tones of four read cycles and 176 tones without a
 read) plus the pipeline, about 15,900 cycles against 20,060 for the shortest
 symbol. Four lanes would take about 8,200. In the ECO revision each forced
-cycle costs the lanes at most one cycle. The next symbol's 1,968 words
-(8 streams, 2 halves, 123 words) are each refused in at most four cycles,
-and every forced cycle follows three refused cycles of its own, so such a
-symbol meets at most 4 x 1,968 / 3 = 2,624 forced cycles and takes at most
-15,856 + 2,624 = 18,480 cycles plus the pipeline, within 20,060.
+cycle costs the lanes one cycle. The next symbol's 1,968 words (8 streams,
+2 halves, 123 words) are each refused in at most three cycles, and every
+forced cycle follows three refused cycles of its own, so such a symbol meets
+at most 1,968 forced cycles and takes at most 15,856 + 1,968 = 17,824 cycles
+plus the pipeline, within 20,060.
 
 A tone with at most LANES read streams takes one walker cycle, but about 16
 cycles pass from its descriptor to its beat, and the packer holds 8 tones.
@@ -620,7 +593,7 @@ window drops (section 7.2) counts from the grant of its repeat. The bound is
 11 cycles for LANES = 2, the limit, and 9 for LANES = 4. It holds for every
 tone of the base revision, whose reads are never refused, whatever the
 writes do. In the ECO revision a forced cycle can add one cycle to the tone
-that it holds up and to a tone that begins soon after it (section 7.3).
+whose reads it interrupts (section 7.3).
 
 Backpressure on m_axis_tready stops the walker. The packer's skid buffer holds
 every tone in flight, so no read is lost.
@@ -958,11 +931,11 @@ sizes, runs and findings are given in the protocol model report
 (doc/protocol_model.rst), and ``make model`` repeats them. The decisions that
 they required are part of this specification as follows.
 
-* In the ECO revision an arbiter forces only a write that the hub's registered
-  write-waiting flags also hold. A force taken from the gather's request alone
-  lets the hub accept a read that its bank did not grant, which the grant
-  model shows as a counterexample. A write can then be refused for up to four
-  cycles.
+* In the ECO revision a forced cycle takes every lane's request off, so the
+  hub's refusal needs only the count. A force per bank taken from the
+  gather's request lets the hub accept a read that its bank did not grant,
+  which the grant model shows as a counterexample. A write is then refused
+  for at most three cycles.
 * Every symbol, a dropped one too, takes its parity and loads its table, so
   that the parser can find the end of the discarded input.
 * A dropped strobe consumes its symbol in the cycle in which the held strobe

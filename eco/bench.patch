@@ -35,7 +35,7 @@ diff -ruN a/tb/tmap_model_pkg.sv b/tb/tmap_model_pkg.sv
 +  localparam int WRITE_FORCE_AFTER = ECO_GRANT ? 3 : -1;
 +
 +  // most refused cycles of one full word, -1 for no bound
-+  localparam int WRITE_REFUSED_MOST = ECO_GRANT ? 4 : -1;
++  localparam int WRITE_REFUSED_MOST = ECO_GRANT ? 3 : -1;
 +
 +  // ===========================================================================
    // Table entry

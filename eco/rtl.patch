@@ -9,7 +9,7 @@ diff -ruN a/rtl/tmap.sv b/rtl/tmap.sv
  
    tmap_regs u_regs (
      .clk             (cfg_clk),
-@@ -312,28 +313,30 @@
+@@ -312,28 +313,29 @@
    );
  
    tmap_window #(.LANES(LANES)) u_window (
@@ -48,7 +48,6 @@ diff -ruN a/rtl/tmap.sv b/rtl/tmap.sv
 +    .pair_room     (pair_room),
 +    .pair_pending  (pair_pending),
 +    .write_force   (write_force),
-+    .write_waiting (write_waiting),
 +    .lane_req      (lane_req),
 +    .lane_bank     (lane_bank),
 +    .lane_addr     (lane_addr),
@@ -62,7 +61,7 @@ diff -ruN a/rtl/tmap.sv b/rtl/tmap.sv
    );
  
    tmap_write_stall #(.LANES(LANES)) u_write_stall (
-@@ -344,6 +347,7 @@
+@@ -344,6 +346,7 @@
      .lane_req      (lane_req),
      .lane_bank     (lane_bank),
      .write_waiting (write_waiting),
@@ -73,18 +72,17 @@ diff -ruN a/rtl/tmap.sv b/rtl/tmap.sv
 diff -ruN a/rtl/tmap_window.sv b/rtl/tmap_window.sv
 --- a/rtl/tmap_window.sv
 +++ b/rtl/tmap_window.sv
-@@ -22,6 +22,10 @@
+@@ -22,6 +22,9 @@
    output logic                                pair_room,
    output logic                                pair_pending,
  
-+  // forced writes from the hub leaf
++  // forced cycle from the hub leaf
 +  input  logic                                write_force,
-+  input  logic [BANKS-1:0]                    write_waiting,
 +
    // request registers
    output logic [LANES-1:0]                    lane_req,
    output logic [LANES-1:0][3:0]               lane_bank,
-@@ -71,17 +75,32 @@
+@@ -71,17 +74,29 @@
    // Grants and accepted run
    // ===========================================================================
  
@@ -93,25 +91,22 @@ diff -ruN a/rtl/tmap_window.sv b/rtl/tmap_window.sv
 -  // A lane behind a refused one may still win its bank at the arbiter. That
 -  // read is dropped and the pair retries, so no grant returns from the banks.
 +  // A lane is accepted when every older lane is accepted, no older lane
-+  // requests its bank and its bank is not forced to a write, which is the
-+  // arbiters' rule taken over the leading run. A lane behind a refused one may
++  // requests its bank and the cycle is not forced, which is the arbiters'
++  // rule taken over the leading run. A lane behind a refused one may
 +  // still win its bank at the arbiter. That read is dropped and the pair
 +  // retries, so no grant returns from the banks.
    logic [LANES-1:0] accepted;
-+  logic [LANES-1:0] bank_forced;
    logic [LANES:0]   advance;
    logic [LANE_BITS-1:0] accepted_count;
  
-+  // The force and the flags are registers, so this select runs beside the
-+  // bank compare and waits for no grant. A lane on a forced bank neither
-+  // requests it nor is accepted, so the bank's arbiter gives the cycle to its
-+  // waiting write.
++  // In a forced cycle no lane requests its bank, so every waiting write wins
++  // its bank, and no pair is accepted. The force is a register, so this adds
++  // one gate and no select to the loop.
 +  logic [LANES-1:0] request;
 +
 +  always_comb begin
 +    for (int i = 0; i < LANES; i++) begin
-+      bank_forced[i] = write_force & write_waiting[window_q[i].bank];
-+      request[i]     = window_valid_q[i] & ~bank_forced[i];
++      request[i] = window_valid_q[i] & ~write_force;
 +    end
 +  end
 +
@@ -122,7 +117,7 @@ diff -ruN a/rtl/tmap_window.sv b/rtl/tmap_window.sv
        for (int j = 0; j < i; j++) begin
          if (window_q[j].bank == window_q[i].bank) begin
            accepted[i] = 1'b0;
-@@ -240,7 +259,7 @@
+@@ -240,7 +255,7 @@
  
    always_comb begin
      for (int i = 0; i < LANES; i++) begin

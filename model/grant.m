@@ -7,10 +7,11 @@ const
   BANKS      : 2;
   LANES      : 2;
   SEQMOD     : 4;      -- pair sequence numbers modulo
-  WAITMAX    : 4;      -- refused cycles a full word may see with the ECO
+  WAITMAX    : 3;      -- refused cycles a full word may see with the ECO
   ECO        : false;
   WRITEBOUND : false;  -- check the write wait bound
   FORCEREG   : true;   -- force only the writes in the hub's registered flags
+  FORCEALL   : true;   -- a forced cycle takes every lane request off
 
 type
   bank_t   : 0..BANKS-1;
@@ -83,13 +84,13 @@ begin
     read_grant[i] := false;
   end;
   for b : bank_t do
-    if force & wr_req[b] & (!FORCEREG | waiting_q[b]) then
+    if force & wr_req[b] & (FORCEALL | !FORCEREG | waiting_q[b]) then
       write_grant[b] := true;
       bank_taken[b] := true;
     end;
   end;
   for i : lane_t do
-    if lane[i].req then
+    if lane[i].req & !(FORCEALL & force) then
       if !bank_taken[lane[i].bank] then
         read_grant[i] := true;
         bank_taken[lane[i].bank] := true;
@@ -107,7 +108,7 @@ begin
   for i : lane_t do
     hub_grant[i] := false;
     if lane[i].req then
-      hub_grant[i] := !(force & waiting_q[lane[i].bank]);
+      hub_grant[i] := !(force & (FORCEALL | waiting_q[lane[i].bank]));
       for j : lane_t do
         if j < i & lane[j].req then
           if lane[j].bank = lane[i].bank then

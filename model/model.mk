@@ -38,18 +38,20 @@ $(MODEL_BUILD)/grant_eco.m: $(MODEL_DIR)/grant.m
 	sed -e 's/^  ECO        : false;/  ECO        : true;/' \
 	    -e 's/^  WRITEBOUND : false;/  WRITEBOUND : true;/' $< > $@
 
-# The bound of four refused cycles is tight: at three the model finds a word
+# The bound of three refused cycles is tight: at two the model finds a word
 # that waits longer.
-$(MODEL_BUILD)/grant_eco_wait3.m: $(MODEL_DIR)/grant.m
+$(MODEL_BUILD)/grant_eco_wait2.m: $(MODEL_DIR)/grant.m
 	@mkdir -p $(@D)
 	sed -e 's/^  ECO        : false;/  ECO        : true;/' \
 	    -e 's/^  WRITEBOUND : false;/  WRITEBOUND : true;/' \
-	    -e 's/^  WAITMAX    : 4;/  WAITMAX    : 3;/' $< > $@
+	    -e 's/^  WAITMAX    : 3;/  WAITMAX    : 2;/' $< > $@
 
+# A force that the hub takes per bank must come from its registered flags.
 $(MODEL_BUILD)/grant_eco_unregistered.m: $(MODEL_DIR)/grant.m
 	@mkdir -p $(@D)
 	sed -e 's/^  ECO        : false;/  ECO        : true;/' \
 	    -e 's/^  WRITEBOUND : false;/  WRITEBOUND : true;/' \
+	    -e 's/^  FORCEALL   : true;/  FORCEALL   : false;/' \
 	    -e 's/^  FORCEREG   : true;/  FORCEREG   : false;/' $< > $@
 
 # ----------------------------------------------------------------------------
@@ -89,9 +91,9 @@ model-ownership: $(MODEL_BUILD)/ownership.exe
 
 model-grant: $(MODEL_BUILD)/grant_base.exe $(MODEL_BUILD)/grant_eco.exe \
              $(MODEL_BUILD)/grant_base_starve.exe $(MODEL_BUILD)/grant_eco_unregistered.exe \
-             $(MODEL_BUILD)/grant_eco_wait3.exe
+             $(MODEL_BUILD)/grant_eco_wait2.exe
 	$(call clean_run,grant_base)
 	$(call clean_run,grant_eco)
 	$(call expect_error,grant_base_starve,full word starves)
 	$(call expect_error,grant_eco_unregistered,hub takes a read that its bank did not grant)
-	$(call expect_error,grant_eco_wait3,full word starves)
+	$(call expect_error,grant_eco_wait2,full word starves)
