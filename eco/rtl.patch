@@ -9,7 +9,15 @@ diff -ruN a/rtl/tmap.sv b/rtl/tmap.sv
  
    tmap_regs u_regs (
      .clk             (cfg_clk),
-@@ -312,28 +313,29 @@
+@@ -265,6 +266,7 @@
+   logic                           pair_pending;
+ 
+   logic [LANES-1:0]               lane_req;
++  logic [LANES-1:0]               lane_request;
+   logic [LANES-1:0][3:0]          lane_bank;
+   logic [LANES-1:0][7:0]          lane_addr;
+ 
+@@ -312,30 +314,35 @@
    );
  
    tmap_window #(.LANES(LANES)) u_window (
@@ -60,8 +68,14 @@ diff -ruN a/rtl/tmap.sv b/rtl/tmap.sv
 +    .lane_busy     (window_busy)
    );
  
++  // In a forced cycle no lane requests a bank, so every waiting write wins
++  // its bank.
++  assign lane_request = lane_req & ~{LANES{write_force}};
++
    tmap_write_stall #(.LANES(LANES)) u_write_stall (
-@@ -344,6 +346,7 @@
+     .clk           (core_clk),
+     .rst           (core_rst),
+@@ -344,6 +351,7 @@
      .lane_req      (lane_req),
      .lane_bank     (lane_bank),
      .write_waiting (write_waiting),
@@ -69,6 +83,15 @@ diff -ruN a/rtl/tmap.sv b/rtl/tmap.sv
      .wstall_count  (wstall_count)
    );
  
+@@ -393,7 +401,7 @@
+ 
+     tmap_arbiter #(.LANES(LANES), .BANK(bank)) u_arbiter (
+       .rst          (core_rst),
+-      .lane_req     (lane_req),
++      .lane_req     (lane_request),
+       .lane_bank    (lane_bank),
+       .lane_addr    (lane_addr),
+       .wr_req       (wr_req[bank]),
 diff -ruN a/rtl/tmap_window.sv b/rtl/tmap_window.sv
 --- a/rtl/tmap_window.sv
 +++ b/rtl/tmap_window.sv
@@ -99,9 +122,9 @@ diff -ruN a/rtl/tmap_window.sv b/rtl/tmap_window.sv
    logic [LANES:0]   advance;
    logic [LANE_BITS-1:0] accepted_count;
  
-+  // In a forced cycle no lane requests its bank, so every waiting write wins
-+  // its bank, and no pair is accepted. The force is a register, so this adds
-+  // one gate and no select to the loop.
++  // No pair is accepted in a forced cycle, whose requests the top takes off
++  // ahead of the arbiters. The force is a register, so this adds one gate and
++  // no select to the loop.
 +  logic [LANES-1:0] request;
 +
 +  always_comb begin
@@ -117,15 +140,6 @@ diff -ruN a/rtl/tmap_window.sv b/rtl/tmap_window.sv
        for (int j = 0; j < i; j++) begin
          if (window_q[j].bank == window_q[i].bank) begin
            accepted[i] = 1'b0;
-@@ -240,7 +255,7 @@
- 
-   always_comb begin
-     for (int i = 0; i < LANES; i++) begin
--      lane_req[i]  = window_valid_q[i];
-+      lane_req[i]  = request[i];
-       lane_bank[i] = window_q[i].bank;
-       lane_addr[i] = window_q[i].addr;
-     end
 diff -ruN a/rtl/tmap_write_stall.sv b/rtl/tmap_write_stall.sv
 --- a/rtl/tmap_write_stall.sv
 +++ b/rtl/tmap_write_stall.sv
@@ -171,7 +185,8 @@ diff -ruN a/rtl/tmap_write_stall.sv b/rtl/tmap_write_stall.sv
        wstall_count_q  <= '0;
      end else begin
        write_waiting_q <= wr_req;
-       refused_q       <= refused;
+-      refused_q       <= refused;
++      refused_q       <= refused & ~write_force;
 +      if (write_force || !refused) begin
 +        refused_count_q <= '0;
 +      end else begin
