@@ -13,6 +13,12 @@ include scripts/reports.mk
 include tools/views.mk
 include scripts/views.mk
 
+# ECO revision sources and layout
+ECO_DIR     = build/eco
+ECO_SRC     = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+include tools/eco.mk
+
 FUNC_SDC  ?= constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -151,7 +157,7 @@ $(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/gds.sha
 
 SIGNOFF_CONFIG = signoff/tmap.toml
 
-.PHONY: check-floorplan check-floorplan-selftest reset-sim scan-shift signoff-function signoff-early \
+.PHONY: check-floorplan check-floorplan-selftest reset-sim scan-shift signoff-function signoff-eco-function signoff-early \
         signoff-layout ci signoff signoff-record
 
 check-floorplan: $(PLACE_DIR)/3_place.odb
@@ -206,27 +212,67 @@ equiv-route: $(FINAL_DIR)/6_final.odb
 # miss that signoff/pending does not list fails it.
 LAYOUT_CHECKS = constrained,sdc,exceptions,macros,grid,routing,slack
 
-signoff-layout: $(FINAL_DIR)/6_final.gds
+# These checks read the routed DEF, so they start before the GDS is written.
+signoff-layout: $(FINAL_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/layout
 
-# Everything that a landing must pass, at full size.
-ci: signoff-function gds check-floorplan check-floorplan-selftest reports-selftest reset-sim \
-    signoff-early equiv-route scan-shift signoff-layout
+# The ECO revision's design file and bench.
+signoff-eco-function: $(ECO_DIR)/design.json
+	signoff run signoff/tmap_eco.toml --only design,bench --out build/signoff/eco_function
+
+# Everything that a landing must pass, at full size: both revisions' sources,
+# the base flow through GDS, the ECO stage on its routed database, and the
+# proofs of both routed netlists.
+ci: signoff-function gds check-floorplan check-floorplan-selftest reports-selftest views-selftest \
+    reset-sim signoff-early equiv-route scan-shift signoff-layout signoff-eco-function eco-gds equiv-eco
 
 # ==============================================================================
 # Sign-off
 # ==============================================================================
 
-# Every stage is rebuilt from the committed files and the project's own
-# checks run before the whole sign-off run, whose verdict is the last line.
-SIGNOFF_DIR = build/signoff/tmap
+# Every stage of both revisions is rebuilt from the committed files, the
+# project's own checks run on both, and then the whole sign-off run of each
+# revision. Both runs go ahead even when the first fails, and the target
+# fails unless both give SIGNOFF PASS. Each run's verdict is its last line.
+SIGNOFF_DIR     = build/signoff/tmap
+SIGNOFF_ECO_DIR = build/signoff/tmap-eco
+SIGNOFF_FLAGS  ?=
 
-signoff: gds check-floorplan reset-sim scan-shift latency reports equiv-route
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)
+OWN_CHECKS     = gds check-floorplan reset-sim scan-shift latency reports equiv-route views-base
+OWN_ECO_CHECKS = eco-gds equiv-eco eco-own-checks views-eco eco-bench-base-no-pause
 
-# The same run, renewing runs/signoff.csv. CI cannot record.
-signoff-record: gds check-floorplan reset-sim scan-shift latency reports equiv-route
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)
+.PHONY: eco-own-checks
+
+# The project's own checks on the ECO revision: its RTL in the reset
+# simulation, its routed netlist and chains in the scan shift, and its
+# routed layout in the floorplan check and the reports.
+eco-own-checks: $(ECO_DIR)/design.json $(ECO_FINAL_DIR)/6_final.odb
+	$(MAKE) reset-sim RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')" \
+	  RESET_SIM_DIR=$(ECO_DIR)/reset_sim
+	$(MAKE) -o $(FINAL_DIR)/6_final.odb scan-shift SCAN_NETLIST=$(ECO_FINAL_DIR)/6_final.v \
+	  SCAN_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt SCAN_DIR=$(ECO_DIR)/scan_shift
+	python3 scripts/check_floorplan.py $(ECO_FINAL_DIR)/6_final.def --settings flow/settings.tcl
+	$(MAKE) reports REPORT_FINAL_DIR=$(ECO_FINAL_DIR) REPORT_DIR=$(ECO_DIR)/reports
+
+# $(call signoff_one,CONFIG,FLAGS,OUT) keeps the run's exit code beside its log.
+signoff_one = { signoff run $(1) $(2) --out $(3); echo $$? > $(3).status; } 2>&1 | tee $(3).log
+
+# $(call signoff_both,FLAGS)
+define signoff_both
+	@mkdir -p $(dir $(SIGNOFF_DIR))
+	@$(call signoff_one,$(SIGNOFF_CONFIG),$(1),$(SIGNOFF_DIR))
+	@$(call signoff_one,signoff/tmap_eco.toml,$(1),$(SIGNOFF_ECO_DIR))
+	@echo "base: $$(tail -n 1 $(SIGNOFF_DIR).log)"
+	@echo "eco:  $$(tail -n 1 $(SIGNOFF_ECO_DIR).log)"
+	@test "$$(cat $(SIGNOFF_DIR).status)" = 0 && test "$$(cat $(SIGNOFF_ECO_DIR).status)" = 0
+endef
+
+signoff: $(OWN_CHECKS) $(OWN_ECO_CHECKS)
+	$(call signoff_both,$(SIGNOFF_FLAGS))
+
+# The same runs, renewing runs/signoff.csv. CI cannot record.
+signoff-record: $(OWN_CHECKS) $(OWN_ECO_CHECKS)
+	$(call signoff_both,--record $(SIGNOFF_FLAGS))
 
 # ==============================================================================
 # ECO revision sources
@@ -234,9 +280,6 @@ signoff-record: gds check-floorplan reset-sim scan-shift latency reports equiv-r
 
 # The ECO revision is the base RTL and bench with the patches in eco/ applied
 # in name order to a copy. Its design file names the copy's sources.
-ECO_DIR     = build/eco
-ECO_SRC     = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-source
 

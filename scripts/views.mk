@@ -2,8 +2,8 @@
 # views.mk : hand-off views of the base and ECO revisions
 # ==============================================================================
 
-# make views builds the views of one revision, REV=base unless given. The ECO
-# revision (REV=eco) needs its routed database in build/eco/final.
+# The views of one revision, REV=base unless given. The ECO revision (REV=eco)
+# needs its routed database in build/eco/final, which make builds first.
 REV ?= base
 
 VIEWS_SOURCE_base = build/final
@@ -27,15 +27,21 @@ VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tmap_$(corner).spef
 # Views that are committed under views/REV and compared with a fresh build
 VIEWS_KEPT = tmap.lef tmap_pins.txt $(foreach corner,$(VIEWS_CORNERS),tmap_$(corner).lib)
 
-.PHONY: views views-eco views-commit views-check views-selftest
+.PHONY: views views-rev views-base views-eco views-commit views-check views-selftest
 .NOTINTERMEDIATE: $(VIEWS_DIR)/model_%.sha $(VIEWS_DIR)/sdc_%.sha
 
-# Each corner's parasitics come with its timing model.
-views: $(VIEWS_BUILT)
-	@for spef in $(VIEWS_SPEFS); do test -s $$spef || { echo "views: $$spef is missing"; exit 1; }; done
+# make views builds both revisions, views-rev the one that REV names.
+views: views-base views-eco
+
+views-base:
+	$(MAKE) views-rev REV=base
 
 views-eco:
-	$(MAKE) views REV=eco
+	$(MAKE) views-rev REV=eco
+
+# Each corner's parasitics come with its timing model.
+views-rev: $(VIEWS_BUILT)
+	@for spef in $(VIEWS_SPEFS); do test -s $$spef || { echo "views: $$spef is missing"; exit 1; }; done
 
 # ==============================================================================
 # Flow results
