@@ -415,10 +415,12 @@ consecutive cycles with a refused word, counted from the cycle after the last
 forced cycle or core reset, because a forced cycle always clears the count.
 The count therefore never passes 3 and needs no saturation.
 
-In a forced cycle the window takes every lane's request off lane_req, the
-oldest pair included, and accepts no pair. It takes this from the count
-alone, which is a register, so no grant returns from the arbiters and the
-hub never accepts a read that a bank did not make. The arbiters are those of
+In a forced cycle every lane's request is taken off ahead of the arbiters,
+the oldest pair's included, and the window accepts no pair. Both follow from
+the count alone, which is a register, so no grant returns from the arbiters
+and the hub never accepts a read that a bank did not make. The refused-word
+logic of the hub leaf still reads the requests as the window holds them,
+because the count clears in a forced cycle whatever it finds. The arbiters are those of
 the base revision, so no bank sees a read and every bank whose gather has a
 full word waiting (wr_req) writes it: the SRAM gets ce = 1, we = 1 and
 addr = wr_addr. Every other bank is idle. No write is refused in a forced
@@ -458,8 +460,8 @@ then in lane 0.
 
 The leaf enable is widened with "count not zero". The change adds 2 flops
 and their next-state logic on the hub leaf, and in the hub one gate for each
-lane that takes its request off in a forced cycle. The arbiters and the
-flags do not change. The two count flops sit on the hub leaf and join the nearest core_clk scan chain.
+lane that takes its request off ahead of the arbiters in a forced cycle.
+The arbiters and the flags do not change. The two count flops sit on the hub leaf and join the nearest core_clk scan chain.
 Each is stitched in just ahead of the scan flop nearest to it, so the chain
 that takes it grows by one, and every other chain keeps its base length.
 The ECO revision's run record names the chain and its new length.
