@@ -56,7 +56,7 @@ ECO_PATCH_RUN = python3 scripts/eco_patch.py --base $(ECO_BASE_SYNTH) --new $(EC
                 --patch $(ECO_FINAL_DIR)/eco_patch.tcl --report $(ECO_FINAL_DIR)/eco_patch.txt \
                 > $(ECO_FINAL_DIR)/eco_patch.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/eco_patch.log; exit 1; }
 
-$(ECO_FINAL_DIR)/patch.sha: $(ECO_SYNTH_DIR)/tmap.v FORCE
+$(ECO_FINAL_DIR)/patch.sha: $(ECO_SYNTH_DIR)/tmap.v $(ECO_BASE_SYNTH) $(ECO_BASE_FINAL)/6_final.odb FORCE
 	$(call hash_inputs,$(ECO_PATCH_RUN),$(ECO_SYNTH_DIR)/tmap.v $(ECO_BASE_SYNTH) $(ECO_BASE_FINAL)/6_final.v \
 	  scripts/eco_patch.py flow/settings.tcl)
 
