@@ -29,7 +29,18 @@ r05  aab7fa1  2      GDS        78,106  -23.9   -139    +10.1    0         0    
 r06  668701b  2      GDS        79,098  +7.9    0       +9.7     0         0        10,874
 r07  c0edbac  2      GDS        78,333  +12.6   0       +9.8     0         0        10,922
 r08  ed686cf  2      GDS        80,335  +13.1   0       +9.6     0         0        10,922
+r09  a35d102  2      GDS        78,946  +13.7   0       +9.5     0         0        10,922
+r10  ECO 1    2      GDS        79,083  -381.6  flow    +10.2    0         0        not kept
+r11  ECO 2    2      global     79,100  -149.0  flow    +10.2    0         not run  not kept
+r12  2575bc8  2      GDS        78,946  +13.7   0       +9.5     0         0        10,922
+r13  ECO 3    2      GDS        78,970  -43.3   -94     +9.5     0         0        not kept
 ===  =======  =====  =========  ======  ======  ======  =======  ========  =======  ========
+
+Rows ECO 1 to ECO 3 are the ECO stage's runs on the routed base of r09 with
+the first three RTL patches, from working trees that were not committed in
+that form. Their cell counts are the base's placed cells with the cells that
+the stage added less those it removed. Their area was not kept. r10 and r11 give the stage's own slack ("flow"); r13
+gives sign-off's slack check on its layout.
 
 2 Records
 =========
@@ -45,3 +56,9 @@ that followed.
 * Run r06: repeaters on long nets, setup met.
 * Run r07: whole sign-off run at RTL freeze.
 * Run r08: M5 straps at 2.7 um, whole sign-off passes.
+* Run r09: cfg_clk tree balanced at both corners, SRAM clock lead raised.
+* Run r10: ECO stage with the first RTL patch, failed.
+* Run r11: ECO stage with a per-lane flag select, failed.
+* Run r12: whole sign-off of the base revision with its goals.
+* Run r13: ECO stage with every lane refused in a forced cycle, failed on a
+  loop through the count.
