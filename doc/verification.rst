@@ -499,8 +499,47 @@ register and the transpose are empty, and the run is in the list. In
 sections 2 and 3 were taken before the fix and with ten runs, and those of
 section 4 with the eleven runs and the mended parser.
 
-9 Open items
-============
+9 ECO revision bench
+====================
+
+The ECO revision's bench is the base bench with eco/bench.patch applied
+(``make eco-bench``, in a copy under build/eco/src). The patch makes the
+reference model follow the ECO grant rule, at most three refused cycles of
+a full word, and adds a twelfth run, ``+test=no_pause``. In that run the
+encoder does not pause at symbol boundaries: four back-to-back symbols, a
+one-stream LDPC 2x996 RU in half 0 read from bank 0 while the next symbol's
+bits fill it at full rate, and an eight-stream 2x996 RU in half 1. Every
+beat is checked against the model. The run prints ``FIGURE symbol_cycles``
+and ``FIGURE write_refused_cycles``, and fails when a symbol takes more than
+20,060 cycles or a full word may have been refused in more cycles in a row
+than the bound. The bench never reaches inside the design, so it reads
+WSTALL back to back over the register port, one sample every 8 core cycles,
+and takes the longest run of sample intervals in which WSTALL rose in every
+cycle. A waiting word is refused, and WSTALL rises, in every cycle until its
+write, so that run is never shorter than any word's wait.
+
+The results are listed below. Each was run in Verilator as the sign-off
+command runs the bench.
+
+==========================================  ===============  ==================  ============
+Revision and model                          symbol_cycles    Longest refused     Result
+                                                             run of a word
+==========================================  ===============  ==================  ============
+ECO RTL, model for the ECO                  12,571           3 (bound 3)         all 12 pass
+Base RTL, model for the base, no bound      12,571           7                   pass
+(``make eco-bench-base-no-pause``)
+Base RTL, model for the ECO                 12,571           7                   FAIL, as it
+                                                                                 must
+==========================================  ===============  ==================  ============
+
+The last row was run once by hand, to see the check fail on a design that
+breaks the bound. The base's 7 refused cycles are the reason for the change:
+the base rule gives no bound, and with two lanes the packer's skid buffer
+paces the reads of a one-stream RU, which leaves gaps for the writes in this
+table. On the ECO revision the run reaches the bound of three.
+
+10 Open items
+=============
 
 The open items are listed below.
 
