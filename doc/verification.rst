@@ -532,8 +532,8 @@ Base RTL, model for the ECO                 12,571           7                  
                                                                                  must
 ==========================================  ===============  ==================  ============
 
-The last row was run once by hand, to see the check fail on a design that
-breaks the bound. The base's 7 refused cycles are the reason for the change:
+The last row was run once by hand, with an earlier patch whose bound was
+four, to see the check fail on a design that breaks the bound. The base's 7 refused cycles are the reason for the change:
 the base rule gives no bound, and with two lanes the packer's skid buffer
 paces the reads of a one-stream RU, which leaves gaps for the writes in this
 table. On the ECO revision the run reaches the bound of three.
