@@ -395,11 +395,14 @@ the run longer.
 ----------------
 
 The ECO revision lets the encoder run on across symbol boundaries. It adds
-one 2-bit count of consecutive cycles in which some full word was refused its
-bank (``refused_count_q`` in ``tmap_write_stall``). The count is shared by
-all 16 banks, sits on the hub leaf of section 16.3 and takes the synchronous
-core reset. It is loaded in every cycle as listed below, the first matching
-row applying.
+a count of consecutive cycles in which some full word was refused its bank,
+from 0 to 3, shared by all 16 banks. The count sits on the hub leaf of
+section 16.3 and takes the synchronous core reset. It is held as a
+thermometer code in the base's registered refused flag ``refused_q`` and two
+new flops of ``tmap_write_stall``, ``refused_twice_q`` and ``write_force_q``,
+so that the force of a count of 3 leaves a register with no decode. The
+count is loaded in every cycle as listed below, the first matching row
+applying.
 
 =====================================================  ==============
 Condition in the cycle                                 Next count

@@ -151,20 +151,23 @@ diff -ruN a/rtl/tmap_write_stall.sv b/rtl/tmap_write_stall.sv
    output logic [15:0]           wstall_count
  );
  
-@@ -26,6 +27,7 @@
+@@ -26,6 +27,8 @@
  
    logic [BANKS-1:0] write_waiting_q;
    logic             refused_q;
-+  logic [1:0]       refused_count_q;
++  logic             refused_twice_q;
++  logic             write_force_q;
    logic [15:0]      wstall_count_q;
  
    // ===========================================================================
-@@ -42,13 +44,16 @@
+@@ -42,13 +45,18 @@
      refused = |(wr_req & bank_read);
    end
  
-+  // every waiting write wins after three refused cycles
-+  assign write_force = refused_count_q == 2'd3;
++  // The count of refused cycles is a thermometer code: refused_q, then
++  // refused_twice_q, then write_force_q, which is the forced cycle itself, so
++  // the force leaves a register with no decode.
++  assign write_force = write_force_q;
 +
    // ===========================================================================
    // Shared leaf
@@ -173,25 +176,23 @@ diff -ruN a/rtl/tmap_write_stall.sv b/rtl/tmap_write_stall.sv
    // Every register below keeps its value by its own logic when idle, so the
    // enable can be widened later without a change of function.
 -  assign leaf_enable = (|wr_req) | (|write_waiting_q) | rst;
-+  assign leaf_enable = (|wr_req) | (|write_waiting_q) | (refused_count_q != 2'd0) | rst;
++  assign leaf_enable = (|wr_req) | (|write_waiting_q) | refused_twice_q | write_force_q | rst;
  
    tmap_clock_gate u_gate (
      .clk         (clk),
-@@ -61,10 +66,16 @@
+@@ -61,10 +69,14 @@
      if (rst) begin
        write_waiting_q <= '0;
        refused_q       <= 1'b0;
-+      refused_count_q <= '0;
++      refused_twice_q <= 1'b0;
++      write_force_q   <= 1'b0;
        wstall_count_q  <= '0;
      end else begin
        write_waiting_q <= wr_req;
 -      refused_q       <= refused;
-+      refused_q       <= refused & ~write_force;
-+      if (write_force || !refused) begin
-+        refused_count_q <= '0;
-+      end else begin
-+        refused_count_q <= refused_count_q + 2'd1;
-+      end
++      refused_q       <= refused & ~write_force_q;
++      refused_twice_q <= refused & refused_q & ~write_force_q;
++      write_force_q   <= refused & refused_twice_q & ~write_force_q;
        if (refused_q && (wstall_count_q != 16'hFFFF)) begin
          wstall_count_q <= wstall_count_q + 16'd1;
        end

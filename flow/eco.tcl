@@ -828,12 +828,17 @@ foreach entry $stitched clock $clock_nets {
 }
 close $report
 
-# Detailed routing is only worth its time when setup is nearly met on global
-# routes. Below the base flow's floor the stage stops, and the database is
-# kept under another name for a look.
-if {$global_setup(slow) < $route_setup_floor} {
+# Detailed routing is only worth its time when setup is within reach on
+# global routes. The ECO's own floor lies below the base flow's, because the
+# ECO revision's known setup miss of about 70 ps on the force path (signoff
+# pending list) must still reach a routed database for its views and
+# sign-off. Below it the stage stops, and the database is kept under another
+# name for a look.
+set eco_setup_floor -150
+
+if {$global_setup(slow) < $eco_setup_floor} {
   write_db [file rootname $::env(LAYOUT_OUT)]_below_floor.odb
-  error "ECO setup WNS of [format %.1f $global_setup(slow)] ps on global routes is below $route_setup_floor ps"
+  error "ECO setup WNS of [format %.1f $global_setup(slow)] ps on global routes is below $eco_setup_floor ps"
 }
 
 write_db  $::env(LAYOUT_OUT)

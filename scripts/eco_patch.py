@@ -5,7 +5,6 @@
 import argparse
 import gzip
 import hashlib
-import itertools
 import re
 import shutil
 import subprocess
@@ -780,7 +779,6 @@ class Patch:
         self.cells = []
         self.nets = []
         self.cut_points = []
-        self.requests = {}
 
     def new_net(self):
         name = f"eco_net_{len(self.nets) + 1}"
@@ -841,28 +839,8 @@ class Patch:
             self.terms[key] = ["new", output]
         return self.terms[key]
 
-    def request_gate(self, value):
-        """One complex gate for a register's gated copy or its complement, or None."""
-        for inverted, key in ((False, signature(value)), (True, signature(~value))):
-            if key not in self.requests:
-                continue
-            if (key, inverted) not in self.terms:
-                stored, counts = self.requests[key]
-                output = self.new_net()
-                master = "OAI21x1_ASAP7_75t_SL" if inverted else "OA21x2_ASAP7_75t_SL"
-                connections = [("A1", counts[0]), ("A2", counts[1]), ("B", stored), ("Y", ["new", output])]
-                self.cells.append((f"eco_request_{len(self.cells) + 1}", master, connections))
-                self.terms[(key, inverted)] = ["new", output]
-            return self.terms[(key, inverted)]
-        return None
-
     def reference(self, kind, source, inverted):
         """Reference of a substitute signal: a new net, a routed net or a constant."""
-        if kind == "new" and self.requests:
-            value = self.new.value(source)
-            gate = self.request_gate(~value if inverted else value)
-            if gate is not None:
-                return gate
         if kind == "gate":
             return self.gate(source, *inverted)
         if kind == "const":
@@ -1193,7 +1171,6 @@ def main():
     family = {}
     tree_cells = {}
     signals = {}
-    requests = {}
 
     def popcount(words):
         return int(np.unpackbits(words.view(np.uint8)).sum())
@@ -1254,31 +1231,6 @@ def main():
                     nets[inverted] = (rank, net)
         signals[register] = {inverted: net for inverted, (_, net) in nets.items()}
         walk_tree(register, flop.pins["QN"], True)
-
-        # A copy that is the register and-ed with the or of two new registers'
-        # complements becomes one OA21 on their QN pins, so that the new state
-        # reaches the request trees through a single gate.
-        for first, second in itertools.combinations(sorted(added), 2):
-            first_qn = new.value(new.registers[first[4:]].pins["QN"])
-            second_qn = new.value(new.registers[second[4:]].pins["QN"])
-            if signature(stored & (first_qn | second_qn)) == wanted:
-                requests[wanted] = (register, (first, second))
-                break
-
-    def stored_reference(patch, register):
-        """The routed register's own value, from the strongest inverter on its QN."""
-        qn = routed.registers[register].pins["QN"]
-        inverters = []
-        for load in routed_netlist.loads.get(qn, []):
-            if load[0] == "port" or load[1] != "A":
-                continue
-            instance = routed_netlist.instances[load[0]]
-            drive = re.match(r"INVx(\d+)", instance.cell.name)
-            if drive:
-                inverters.append((-int(drive.group(1)), instance.name))
-        if inverters:
-            return patch.routed_driver(routed_netlist.instances[sorted(inverters)[0][1]].pins["Y"])
-        return patch.invert(["pin", db_name(routed.registers[register].name), "QN"])
 
     for load, (register, inverted) in family.items():
         overrides[load] = signal_reference(register, inverted)
@@ -1604,9 +1556,6 @@ def main():
         for key in added:
             instance = new.registers[key[4:]]
             patch.resolved[instance.pins["QN"]] = ["new", patch.new_net()]
-        for wanted, (register, counts) in requests.items():
-            patch.requests[wanted] = (stored_reference(patch, register),
-                                      [patch.resolved[new.registers[key[4:]].pins["QN"]] for key in counts])
         moves = []
         for reference, by_origin in sorted(by_source.items()):
             target = patch.reference(*reference)
