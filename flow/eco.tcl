@@ -403,6 +403,15 @@ foreach line $patch_lines {
     }
   }
 }
+# A copy that splits a shared cell sits on the cell that it copies.
+foreach inst $new_insts {
+  if {[regexp {^eco_split_(.+)$} [$inst getName] -> original]} {
+    set base [$block findInst $original]
+    if {$base ne "NULL"} {
+      dict set anchors [$inst getName] [centre $base]
+    }
+  }
+}
 foreach name [dict keys $anchors] {
   dict set place $name [dict get $anchors $name]
 }
@@ -446,10 +455,10 @@ for {set round 0} {$round < 12} {incr round} {
   }
 }
 
-# Those flops take the stronger scan flop that the base also uses.
+# Those flops take the strongest scan flop, since they drive the request gates.
 foreach inst $new_insts {
   if {[[$inst getMaster] isSequential] && [llength [anchored_loads $inst]] > 0} {
-    regsub {^SDFHx\d} [[$inst getMaster] getName] SDFHx2 master
+    regsub {^SDFHx\d} [[$inst getMaster] getName] SDFHx4 master
     $inst swapMaster [$db findMaster $master]
   }
 }

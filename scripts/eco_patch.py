@@ -5,6 +5,7 @@
 import argparse
 import gzip
 import hashlib
+import itertools
 import re
 import shutil
 import subprocess
@@ -656,11 +657,16 @@ class Prover:
         """A routed net in the patched netlist, and-ed with the complement of
         a term of the new registers or or-ed with it."""
         _, net, (mode, term) = reference
-        if not (self.define("patched", net) and self.define("new", term)):
+        parts = term if isinstance(term, tuple) else (term,)
+        if not (self.define("patched", net) and all(self.define("new", part.lstrip("!")) for part in parts)):
             return None
+        term_text = " ".join(f"(not {self.symbol('new:' + part[1:])})" if part.startswith("!")
+                             else self.symbol("new:" + part) for part in parts)
+        if len(parts) > 1:
+            term_text = f"(or {term_text})"
         if mode == "and":
-            return f"(and {self.symbol('patched:' + net)} (not {self.symbol('new:' + term)}))"
-        return f"(or {self.symbol('patched:' + net)} {self.symbol('new:' + term)})"
+            return f"(and {self.symbol('patched:' + net)} (not {term_text}))"
+        return f"(or {self.symbol('patched:' + net)} {term_text})"
 
     def prove_endpoints(self, points):
         """For each (new net, patched reference) pair, whether they are equal;
@@ -719,14 +725,21 @@ class Prover:
             fail("the SMT solver z3 is not installed, so no cut point can be proved")
         self.lines, self.defined = [], set()
         usable = []
+        rights = []
         for new_net, routed_net, inverted, *tag in pairs:
+            if tag == ["gate"]:
+                net, mode, term = routed_net
+                right = self.gate_expression(("gate", net, (mode, term))) if self.define("new", new_net) else None
+                usable.append(right is not None)
+                rights.append(right)
+                continue
             usable.append(self.define("new", new_net) and self.define((tag or ["routed"])[0], routed_net))
+            rights.append(self.symbol((tag or ["routed"])[0] + ":" + routed_net))
         lines = list(self.lines)
-        for (new_net, routed_net, inverted, *tag), ok in zip(pairs, usable):
+        for (new_net, routed_net, inverted, *tag), ok, right in zip(pairs, usable, rights):
             if not ok:
                 continue
             left = self.symbol("new:" + new_net)
-            right = self.symbol((tag or ["routed"])[0] + ":" + routed_net)
             if inverted:
                 right = f"(not {right})"
             lines += ["(push 1)", f"(assert (not (= {left} {right})))", "(check-sat)", "(pop 1)"]
@@ -779,6 +792,11 @@ class Patch:
         self.cells = []
         self.nets = []
         self.cut_points = []
+        self.split_nets = set()
+        self.gate_index = {}
+        self.requests = {}
+        self.unpatched = {}
+        self.base_copies = {}
 
     def new_net(self):
         name = f"eco_net_{len(self.nets) + 1}"
@@ -798,6 +816,10 @@ class Patch:
                 if (net, candidate, inverted) not in self.rejected:
                     return (candidate, inverted)
         if self.allow_patched:
+            for inverted, key in ((False, signature(words)), (True, signature(~words))):
+                gate = self.gate_index.get(key)
+                if gate is not None and (net, gate, inverted, "gate") not in self.rejected:
+                    return (gate, inverted, "gate")
             for inverted, key in ((False, signature(words)), (True, signature(~words))):
                 for _, _, candidate in self.patched_index.get(key, []):
                     if (net, candidate, inverted, "patched") not in self.rejected:
@@ -824,32 +846,118 @@ class Patch:
                            [("A", reference), ("Y", ["new", output])]))
         return ["new", output]
 
+    def uninvert(self, reference):
+        """The complement of a reference: the input of the patch inverter that
+        drives it, or a new inverter."""
+        for _, master, connections in self.cells:
+            pins = dict(connections)
+            if master.startswith("INV") and pins.get("Y") == reference:
+                return pins["A"]
+        return self.invert(reference)
+
+    def any_of(self, references):
+        """The or of several references: a NAND of the inputs of their patch
+        inverters, or a chain of OR gates."""
+        inputs = []
+        for reference in references:
+            for _, master, connections in self.cells:
+                pins = dict(connections)
+                if master.startswith("INV") and pins.get("Y") == reference:
+                    inputs.append(pins["A"])
+                    break
+        output = self.new_net()
+        if len(inputs) == len(references) and len(inputs) in (2, 3):
+            pins = list(zip("ABC", inputs))
+            self.cells.append((f"eco_any_{len(self.cells) + 1}", f"NAND{len(inputs)}x1_ASAP7_75t_R", pins + [("Y", ["new", output])]))
+            return ["new", output]
+        result = references[0]
+        for reference in references[1:]:
+            output = self.new_net()
+            self.cells.append((f"eco_any_{len(self.cells) + 1}", "OR2x2_ASAP7_75t_SL",
+                               [("A", result), ("B", reference), ("Y", ["new", output])]))
+            result = ["new", output]
+        return result
+
     def gate(self, net, mode, term):
         """A routed net and-ed with the complement of a new term or or-ed with it."""
         key = (net, mode, term)
         if key not in self.terms:
             output = self.new_net()
             master = "OR2x2_ASAP7_75t_SL"
-            source = self.resolve(term)
+            if isinstance(term, tuple):
+                source = self.any_of([self.invert(self.resolve(part[1:])) if part.startswith("!")
+                                      else self.resolve(part) for part in term])
+            else:
+                source = self.resolve(term)
             if mode == "and":
                 master = "AND2x2_ASAP7_75t_SL"
-                source = self.invert(source)
+                source = self.uninvert(source)
             self.cells.append((f"eco_gate_{len(self.cells) + 1}", master,
                                [("A", self.routed_driver(net)), ("B", source), ("Y", ["new", output])]))
             self.terms[key] = ["new", output]
         return self.terms[key]
 
+    def request_gate(self, net, inverted):
+        """One gate of a substituted register and a new register's QN for
+        a gated copy, or None."""
+        if net not in self.requests:
+            return None
+        stored, force, complement = self.requests[net]
+        positive = complement == inverted
+        key = ("request", stored[1], True, "gate")
+        if key not in self.terms:
+            output = self.new_net()
+            self.cells.append((f"eco_request_{len(self.cells) + 1}", "AND2x6_ASAP7_75t_SL",
+                               [("A", stored), ("B", self.resolved[force]), ("Y", ["new", output])]))
+            self.terms[key] = ["new", output]
+        if positive:
+            return self.terms[key]
+        # The complement is an inverter on the gate, so that the register
+        # drives one gate a lane.
+        complement_key = ("request", stored[1], False, "gate")
+        if complement_key not in self.terms:
+            output = self.new_net()
+            self.cells.append((f"eco_request_{len(self.cells) + 1}", "INVx8_ASAP7_75t_SL",
+                               [("A", self.terms[key]), ("Y", ["new", output])]))
+            self.terms[complement_key] = ["new", output]
+        return self.terms[complement_key]
+
     def reference(self, kind, source, inverted):
         """Reference of a substitute signal: a new net, a routed net or a constant."""
+        if kind == "new":
+            gate = self.request_gate(source, inverted)
+            if gate is not None:
+                return gate
         if kind == "gate":
             return self.gate(source, *inverted)
         if kind == "const":
             reference = ["const", source]
         elif kind == "routed":
-            reference = self.routed_driver(source)
+            reference = self.base_copy(source)
         else:
             reference = self.resolve(source)
         return self.invert(reference) if inverted else reference
+
+    def base_copy(self, net):
+        """A routed net as the base computes it: the patched cells up to it
+        are copied, and the copies read the pins' unpatched nets."""
+        if net not in self.split_nets:
+            return self.routed_driver(net)
+        if net not in self.base_copies:
+            netlist = self.routed.netlist
+            _, name, _ = netlist.driver[net]
+            instance = netlist.instances[name]
+            connections = []
+            for pin, input_net in sorted(instance.pins.items()):
+                if pin in instance.cell.outputs:
+                    continue
+                connections.append((pin, self.base_copy(self.unpatched.get((name, pin), input_net))))
+            for pin, output in netlist.output_pins(instance):
+                copy = self.new_net()
+                connections.append((pin, ["new", copy]))
+                self.base_copies[output] = ["new", copy]
+            self.cells.append((db_name(f"eco_split_{name}"), instance.cell.name, connections))
+        return self.base_copies[net]
 
     def resolve(self, net):
         """Reference of a new net's signal in the patched layout."""
@@ -895,7 +1003,10 @@ class Patch:
                 stack.pop()
                 candidate, inverted = match[:2]
                 self.cut_points.append((current, *match))
-                reference = self.routed_driver(candidate)
+                if match[2:] == ("gate",):
+                    reference = self.terms[candidate]
+                else:
+                    reference = self.routed_driver(candidate)
                 self.resolved[current] = self.invert(reference) if inverted else reference
                 continue
 
@@ -1232,6 +1343,31 @@ def main():
         signals[register] = {inverted: net for inverted, (_, net) in nets.items()}
         walk_tree(register, flop.pins["QN"], True)
 
+    # A copy that is the register and-ed with a new register's QN is made as
+    # one gate on the register's strongest inverter and that QN.
+    requests = {}
+    for register, nets in signals.items():
+        flop = routed.registers[register]
+        stored = ~routed.value(flop.pins["QN"])
+        inverters = []
+        for load in routed_netlist.loads.get(flop.pins["QN"], []):
+            if load[0] == "port" or load[1] != "A":
+                continue
+            drive = re.match(r"INVx(\d+)", routed_netlist.instances[load[0]].cell.name)
+            if drive:
+                inverters.append((-int(drive.group(1)), load[0]))
+        if not inverters:
+            continue
+        inverter = routed_netlist.instances[sorted(inverters)[0][1]]
+        for key in added:
+            force = new.registers[key[4:]].pins["QN"]
+            for complement, net in nets.items():
+                value = ~new.value(net) if complement else new.value(net)
+                if signature(value) == signature(stored & new.value(force)):
+                    requests[net] = (inverter.pins["Y"], force, complement)
+        print(f"request gate for {register}: {'yes' if any(net in requests for net in nets.values()) else 'no'}",
+              flush=True)
+
     for load, (register, inverted) in family.items():
         overrides[load] = signal_reference(register, inverted)
         origin[load] = routed_netlist.instances[load[0]].pins[load[1]]
@@ -1240,7 +1376,13 @@ def main():
         kind, source, inverted = reference
         if kind == "gate":
             mode, term = inverted
-            term = new.value(term)
+            if isinstance(term, tuple):
+                words = constant_words(0)
+                for part in term:
+                    words = words | (~new.value(part[1:]) if part.startswith("!") else new.value(part))
+                term = words
+            else:
+                term = new.value(term)
             return net_value(source) & ~term if mode == "and" else net_value(source) | term
         if kind == "const":
             value = constant_words(int(source))
@@ -1418,20 +1560,28 @@ def main():
                 following += [out for _, out in new_netlist.output_pins(reader)]
         frontier = following
 
+    # Random states rarely leave every other input of such a gate idle, so
+    # each choice, single terms and then pairs, is proved before it is taken.
     gated = []
+    term_prover = Prover({"new": new, "routed": routed, "patched": routed}, overrides)
+    choices = list(terms) + [(first, second) for one, two in itertools.combinations(terms, 2)
+                             for first in (one, "!" + one) for second in (two, "!" + two)]
     for key in sorted(wrong):
         load = endpoint_pin(key)
         if load[0] == "port" or load in overrides:
             continue
         net = routed_points[key]
-        for term in terms:
-            value = new.value(term)
+        for term in choices:
+            if isinstance(term, tuple):
+                value = source_value(("gate", "1'b0", ("or", term)))
+            else:
+                value = new.value(term)
             choice = None
             if signature(net_value(net) | value) == goal[key]:
                 choice = "or"
             elif signature(net_value(net) & ~value) == goal[key]:
                 choice = "and"
-            if choice:
+            if choice and term_prover.prove_endpoints([(new_points[key], ("gate", net, (choice, term)))])[0]:
                 overrides[load] = ("gate", net, (choice, term))
                 origin[load] = net
                 gated.append(key)
@@ -1474,6 +1624,123 @@ def main():
                 origin[pin] = net if top is None else top
         alone.append(key)
     resimulate(instances_of(overrides))
+
+    # ==========================================================================
+    # Split of shared cells
+    # ==========================================================================
+
+    # A cell that a gated copy reaches and that feeds both endpoints needing
+    # the copy and endpoints right without it keeps the copy. The second
+    # group reads a copy of the base cells up to it, so that the new
+    # registers never reach their own data through the request trees.
+    split_nets = set()
+    split_cells = set()
+    substituted = [load for load in overrides if load in family and load[0] != "port"]
+    others = [load for load in overrides if load not in family]
+    shared_cone = cone(instances_of(substituted))
+    shared_names = {instance.name for instance in shared_cone}
+    if substituted and not any(load[0] in shared_names for load in others):
+        right_gated = {key for key in reached if endpoint_right(key)}
+        kept = {load: overrides.pop(load) for load in substituted}
+        patched.clear()
+        resimulate(instances_of(list(overrides) + substituted))
+        ungated_right = {key for key in reached if endpoint_right(key)}
+        # An endpoint that is right without the copy once and-ed with the
+        # complement of a new register term, or or-ed with one, takes that
+        # gate at its pin instead.
+        endpoint_gates = {}
+        for key in sorted(reached - ungated_right):
+            load = endpoint_pin(key)
+            if load[0] == "port" or load in overrides:
+                continue
+            value = pin_value(load)
+            for term in terms:
+                words = new.value(term)
+                if signature(value & ~words) == goal[key]:
+                    endpoint_gates[key] = ("and", term)
+                    break
+                if signature(value | words) == goal[key]:
+                    endpoint_gates[key] = ("or", term)
+                    break
+        ungated_right |= set(endpoint_gates)
+        # Only the new registers' own unit is split off, since its registers
+        # are the ones that the new state reaches again through the trees.
+        units = {key[4:].rsplit(".", 1)[0] for key in added if "." in key}
+        ungated_right = {key for key in ungated_right
+                         if key.startswith("reg:") and key[4:].rsplit(".", 1)[0] in units}
+        overrides.update(kept)
+        patched.clear()
+        resimulate(instances_of(overrides))
+        reach_of = {}
+        for instance in reversed(shared_cone):
+            needing, free = set(), set()
+            for _, out in routed_netlist.output_pins(instance):
+                for reader in routed_netlist.loads.get(out, []):
+                    if reader in overrides:
+                        continue
+                    if reader in pin_endpoint:
+                        key = pin_endpoint[reader]
+                        (free if key in ungated_right and key in right_gated else needing).add(key)
+                    elif reader[0] in reach_of:
+                        needing |= reach_of[reader[0]][0]
+                        free |= reach_of[reader[0]][1]
+            reach_of[instance.name] = (needing, free)
+        split = {}
+        for instance in shared_cone:
+            needing, free = reach_of[instance.name]
+            if not (needing and free):
+                continue
+            split_cells.add(instance.name)
+            for _, out in routed_netlist.output_pins(instance):
+                for reader in routed_netlist.loads.get(out, []):
+                    if reader in overrides or reader[0] == "port":
+                        continue
+                    if reader in pin_endpoint:
+                        if pin_endpoint[reader] in free:
+                            split[reader] = out
+                    elif reader[0] in reach_of and not reach_of[reader[0]][0] and reach_of[reader[0]][1]:
+                        split[reader] = out
+        free_keys = set()
+        for instance in shared_cone:
+            free_keys |= reach_of[instance.name][1]
+        released = [load for load in substituted
+                    if not reach_of[load[0]][0] and reach_of[load[0]][1] and load not in pin_endpoint]
+        if split or released:
+            saved = dict(overrides)
+            saved_origin = dict(origin)
+            for load in released:
+                del overrides[load]
+                origin.pop(load, None)
+            for load, net in split.items():
+                overrides[load] = ("routed", net, False)
+                origin[load] = net
+            for key, (choice, term) in endpoint_gates.items():
+                if key in free_keys:
+                    overrides[endpoint_pin(key)] = ("gate", routed_points[key], (choice, term))
+                    origin[endpoint_pin(key)] = routed_points[key]
+                    gated.append(key)
+            patched.clear()
+            touched = resimulate(instances_of(list(overrides) + released)) | port_endpoints(overrides)
+            if any(not endpoint_right(key) for key in touched | reached):
+                print("split left endpoints wrong, so it is undone", flush=True)
+                overrides.clear()
+                overrides.update(saved)
+                origin.clear()
+                origin.update(saved_origin)
+                patched.clear()
+                resimulate(instances_of(overrides))
+                split, released = {}, []
+            else:
+                reached |= touched
+                for instance in shared_cone:
+                    if instance.name in split_cells:
+                        split_nets.update(out for _, out in routed_netlist.output_pins(instance))
+        print(f"split: {len(split_cells)} shared cells, {len(split)} pins to base copies, "
+              f"{sum(1 for key in endpoint_gates if key in free_keys)} endpoints gated, "
+              f"{len(released)} pins back on their register", flush=True)
+        unpatched = {load: routed_netlist.instances[load[0]].pins[load[1]] for load in overrides if load[0] != "port"}
+    else:
+        unpatched = {}
 
     # ==========================================================================
     # Proof
@@ -1553,6 +1820,10 @@ def main():
     rejected = set()
     for attempt in range(6):
         patch = Patch(new, routed, index, rejected, patched_index)
+        patch.split_nets = split_nets
+        for net, (stored, force, complement) in requests.items():
+            patch.requests[net] = (patch.routed_driver(stored), force, complement)
+        patch.unpatched = unpatched
         for key in added:
             instance = new.registers[key[4:]]
             patch.resolved[instance.pins["QN"]] = ["new", patch.new_net()]
@@ -1566,6 +1837,11 @@ def main():
                     fanout = 0
                 fanout += len(loads)
                 moves.append((net, loads, target))
+        # The new registers may read a gate made for an endpoint.
+        for gate_key in patch.terms:
+            if len(gate_key) == 3:
+                net, mode, term = gate_key
+                patch.gate_index.setdefault(signature(source_value(("gate", net, (mode, term)))), gate_key)
         patch.allow_patched = True
         registers_out = []
         for key in added:
@@ -1584,6 +1860,24 @@ def main():
     # ==========================================================================
     # Patch file
     # ==========================================================================
+
+    # Cells left without a reader, such as an inverter that a gate made
+    # needless, are dropped with their nets.
+    while True:
+        used = {tuple(reference) for _, _, data, output, _ in registers_out for reference in (data,)}
+        used |= {tuple(target) for _, _, target in moves}
+        for _, _, connections in patch.cells:
+            used |= {tuple(reference) for pin, reference in connections if pin not in ("Y", "QN", "CON", "SN")}
+        dead = [cell for cell in patch.cells
+                if all(tuple(reference) not in used for pin, reference in cell[2] if pin in ("Y", "QN", "CON", "SN"))]
+        if not dead:
+            break
+        for cell in dead:
+            patch.cells.remove(cell)
+    used |= {tuple(output) for _, _, _, output, _ in registers_out}
+    for _, _, connections in patch.cells:
+        used |= {tuple(reference) for _, reference in connections}
+    patch.nets = [net for net in patch.nets if ("new", net) in used]
 
     with open(arguments.patch, "w") as handle:
         handle.write("# Patch of the routed netlist, from the two synthesized netlists.\n")
@@ -1610,7 +1904,7 @@ def main():
                         ("registers_added", len(added)), ("pins_moved", len(overrides)),
                         ("nets_losing_pins", len(moves)), ("endpoints_gated", len(gated)), ("endpoints_alone", len(alone)),
                         ("endpoints_proved", len(reach)), ("endpoints_refuted", len(refuted)),
-                        ("patch_cells", len(patch.cells)),
+                        ("patch_cells", len(patch.cells)), ("cells_split", len(patch.base_copies)),
                         ("patch_nets", len(patch.nets)), ("cut_points", len(patch.cut_points)),
                         ("cut_points_patched", sum(1 for point in patch.cut_points if len(point) > 3)),
                         ("cut_points_refuted", len(rejected))):
