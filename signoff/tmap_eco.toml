@@ -27,7 +27,7 @@ gds   = "build/eco/final/6_final.gds"
 [frozen]
 start  = "build/final/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_write_stall.refused_count_q[0]$_SDFF_PP0_", "u_write_stall.refused_count_q[1]$_SDFF_PP0_"]
+except = ["u_write_stall.refused_twice_q$_SDFF_PP0_", "u_write_stall.write_force_q$_SDFF_PP0_"]
 reason = "the ECO adds the two flops of the refused-word count on the hub leaf and changes logic cells only"
 
 # ==============================================================================
