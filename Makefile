@@ -244,15 +244,17 @@ OWN_ECO_CHECKS = eco-gds equiv-eco eco-own-checks views-eco eco-bench-base-no-pa
 .PHONY: eco-own-checks
 
 # The project's own checks on the ECO revision: its RTL in the reset
-# simulation, its routed netlist and chains in the scan shift, and its
-# routed layout in the floorplan check and the reports.
+# simulation and the latency bench, its routed netlist and chains in the scan
+# shift, and its routed layout in the floorplan check and the reports.
 eco-own-checks: $(ECO_DIR)/design.json $(ECO_FINAL_DIR)/6_final.odb
 	$(MAKE) reset-sim RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')" \
 	  RESET_SIM_DIR=$(ECO_DIR)/reset_sim
 	$(MAKE) -o $(FINAL_DIR)/6_final.odb scan-shift SCAN_NETLIST=$(ECO_FINAL_DIR)/6_final.v \
 	  SCAN_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt SCAN_DIR=$(ECO_DIR)/scan_shift
 	python3 scripts/check_floorplan.py $(ECO_FINAL_DIR)/6_final.def --settings flow/settings.tcl
-	$(MAKE) reports REPORT_FINAL_DIR=$(ECO_FINAL_DIR) REPORT_DIR=$(ECO_DIR)/reports
+	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk latency BENCH_DIR=$(CURDIR)/$(ECO_DIR)/bench
+	$(MAKE) reports REPORT_FINAL_DIR=$(ECO_FINAL_DIR) REPORT_DIR=$(ECO_DIR)/reports \
+	  LATENCY_LOGS="$(ECO_DIR)/bench/latency_2/run.log $(ECO_DIR)/bench/latency_4/run.log"
 
 # $(call signoff_one,CONFIG,FLAGS,OUT) keeps the run's exit code beside its log.
 signoff_one = { signoff run $(1) $(2) --out $(3); echo $$? > $(3).status; } 2>&1 | tee $(3).log
