@@ -461,13 +461,15 @@ section 9.2. Every other tone keeps that bound, because the window advances
 by whole groups of pairs outside forced cycles and a tone's first read is
 then in lane 0.
 
-The leaf enable is widened with "count not zero". The change adds 2 flops
+The leaf enable is widened with "count not zero", the OR of the two new
+flops. The change adds 2 flops
 and their next-state logic on the hub leaf, and in the hub one gate for each
 lane that takes its request off ahead of the arbiters in a forced cycle.
-The arbiters and the flags do not change. The two count flops sit on the hub leaf and join the nearest core_clk scan chain.
-Each is stitched in just ahead of the scan flop nearest to it, so the chain
-that takes it grows by one, and every other chain keeps its base length.
-The ECO revision's run record names the chain and its new length.
+The arbiters and the flags do not change. The two count flops sit on the
+hub leaf, and each joins the core_clk scan chain of the scan flop nearest to
+it, stitched in just ahead of that flop. That chain grows by one, and every other chain
+keeps its base length. In the routed ECO revision chain 2 grows from 1,074
+to 1,075 flops and chain 10 from 1,073 to 1,074 (run r15).
 
 8 Ownership and underrun
 ========================
@@ -919,7 +921,8 @@ Hub leaf               1       any full word waiting, or any write-waiting flag
 The hub leaf clocks the WSTALL counter and the registered write-waiting flags
 ``write_waiting_q[16]``. These registers hold their value by their own logic
 when idle, so the ECO can widen the gate's enable with "count not zero" and
-add its 2-bit count on the same leaf without changing the clock tree. The
+add the two flops of its count on the same leaf without changing the clock
+tree. The
 leaf exists in the base revision and is checked before the clock tree is
 frozen.
 

@@ -34,13 +34,17 @@ r10  ECO 1    2      GDS        79,083  -381.6  flow    +10.2    0         0    
 r11  ECO 2    2      global     79,100  -149.0  flow    +10.2    0         not run  not kept
 r12  2575bc8  2      GDS        78,946  +13.7   0       +9.5     0         0        10,922
 r13  ECO 3    2      GDS        78,970  -43.3   -94     +9.5     0         0        not kept
+r14  d1a3adb  2      GDS        78,972  -71.9   flow    +10.2    0         0        not kept
+r15  ed98ad1  2      GDS        79,045  +13.2   0       +9.5     0         0        not kept
 ===  =======  =====  =========  ======  ======  ======  =======  ========  =======  ========
 
-Rows ECO 1 to ECO 3 are the ECO stage's runs on the routed base of r09 with
-the first three RTL patches, from working trees that were not committed in
-that form. Their cell counts are the base's placed cells with the cells that
-the stage added less those it removed. Their area was not kept. r10 and r11 give the stage's own slack ("flow"); r13
-gives sign-off's slack check on its layout.
+Rows r10 to r15 are the ECO stage's runs on the routed base of r09. Rows
+ECO 1 to ECO 3 come from working trees that were not committed in that
+form; r14 and r15 name their commits. Cell counts of r10 to r14 are the
+base's placed cells with the cells that the stage added less those it
+removed, and r15's is sign-off's. The ECO runs' area was not kept. r10, r11
+and r14 give the stage's own slack ("flow"); r13 and r15 give sign-off's
+slack check on their layouts.
 
 2 Records
 =========
@@ -62,3 +66,6 @@ that followed.
 * Run r12: whole sign-off of the base revision with its goals.
 * Run r13: ECO stage with every lane refused in a forced cycle, failed on a
   loop through the count.
+* Run r14: ECO stage with the requests gated at the top, failed.
+* Run r15: ECO stage with the force in a register, whole sign-off of the
+  ECO revision passes.

@@ -13,3 +13,19 @@ tmap,setup_slack_ns,0.013103
 tmap,synth_cells,64734
 tmap,timed_endpoints,70058
 tmap,wire_length_um,1.06205e+06
+tmap-eco,bench_symbol_cycles,15925
+tmap-eco,bench_write_refused_cycles,3
+tmap-eco,cell_area_um2,12119.8
+tmap-eco,core_area_um2,89739.7
+tmap-eco,die_area_um2,92357.4
+tmap-eco,eco_cells,99
+tmap-eco,excepted_endpoints,8
+tmap-eco,exceptions,6
+tmap-eco,hold_slack_ns,0.009533
+tmap-eco,max_delays_ns,0.4
+tmap-eco,period_ns,0.6779
+tmap-eco,power_mw,95.6425
+tmap-eco,setup_slack_ns,0.013193
+tmap-eco,synth_cells,65207
+tmap-eco,timed_endpoints,70066
+tmap-eco,wire_length_um,1.07891e+06
