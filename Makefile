@@ -238,7 +238,7 @@ SIGNOFF_DIR     = build/signoff/tmap
 SIGNOFF_ECO_DIR = build/signoff/tmap-eco
 SIGNOFF_FLAGS  ?=
 
-OWN_CHECKS     = gds check-floorplan reset-sim scan-shift latency reports equiv-route views-base
+OWN_CHECKS     = gds check-floorplan reset-sim scan-shift latency reports-built equiv-route views-base
 OWN_ECO_CHECKS = eco-gds equiv-eco eco-own-checks views-eco eco-bench-base-no-pause
 
 .PHONY: eco-own-checks

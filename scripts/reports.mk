@@ -13,7 +13,7 @@ LATENCY_LOGS     ?= $(REPORT_BENCH_DIR)/latency_2/run.log $(REPORT_BENCH_DIR)/la
 
 REPORT_FILES = $(addprefix $(REPORT_DIR)/,layout_place.txt layout_final.txt clocks.txt latency.txt)
 
-.PHONY: reports reports-selftest
+.PHONY: reports reports-built reports-selftest
 
 # ==============================================================================
 # Reports
@@ -34,6 +34,11 @@ reports:
 	test -f $(REPORT_DIR)/clocks.txt && cat $(REPORT_DIR)/clocks.txt; \
 	python3 scripts/latency_report.py $(LATENCY_LOGS) --out $(REPORT_DIR)/latency.txt || status=1; \
 	exit $$status
+
+# The same reports once the results that they read are built: make signoff
+# runs this one, since its jobs start side by side on an empty build folder.
+reports-built: $(REPORT_PLACE_DIR)/3_place.odb $(REPORT_FINAL_DIR)/6_final.odb latency
+	$(MAKE) reports
 
 # ==============================================================================
 # Self-test

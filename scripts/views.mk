@@ -33,10 +33,12 @@ VIEWS_KEPT = tmap.lef tmap_pins.txt $(foreach corner,$(VIEWS_CORNERS),tmap_$(cor
 # make views builds both revisions, views-rev the one that REV names.
 views: views-base views-eco
 
-views-base:
+# The routed results come first, so that the views never race the flow that
+# writes them when make runs jobs side by side.
+views-base: $(VIEWS_SOURCE_base)/6_final.odb $(VIEWS_SOURCE_base)/6_final.gds
 	$(MAKE) views-rev REV=base
 
-views-eco:
+views-eco: $(VIEWS_SOURCE_eco)/6_final.odb $(VIEWS_SOURCE_eco)/6_final.gds
 	$(MAKE) views-rev REV=eco
 
 # Each corner's parasitics come with its timing model.
