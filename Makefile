@@ -157,7 +157,7 @@ $(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/gds.sha
 
 SIGNOFF_CONFIG = signoff/tmap.toml
 
-.PHONY: check-floorplan check-floorplan-selftest reset-sim scan-shift signoff-function signoff-eco-function signoff-early \
+.PHONY: check-floorplan check-floorplan-selftest reset-sim scan-shift bench-netlist bench-netlist-selftest signoff-function signoff-eco-function signoff-early \
         signoff-layout ci signoff signoff-record
 
 check-floorplan: $(PLACE_DIR)/3_place.odb
@@ -192,6 +192,26 @@ scan-shift: $(FINAL_DIR)/6_final.odb
 	SCAN_SIM='$(call netlist_run,"$$1",scan_shift_tb,1,$$3,"$$2")' SCAN_SHIFT_DIR=$(SCAN_DIR) \
 	  bash tests/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
+# The functional bench on the routed netlist, at zero delay from X. The
+# selftest turns one output buffer into an inverter, and the workload run
+# must then fail on the beats that it checks.
+NETLIST_BENCH_NETLIST ?= $(FINAL_DIR)/6_final.v
+NETLIST_BENCH_SOURCE  ?= .
+NETLIST_BENCH_DIR     ?= build/netlist_bench
+netlist_bench_sim      = NETLIST_BENCH_SIM='$(call netlist_run,"$$1",tmap_tb,"$$3",$$4,"$$2")'
+
+bench-netlist: $(FINAL_DIR)/6_final.odb
+	$(netlist_bench_sim) NETLIST_BENCH_DIR=$(NETLIST_BENCH_DIR) \
+	  bash tests/netlist_bench.sh $(NETLIST_BENCH_NETLIST) $(NETLIST_BENCH_SOURCE)
+
+bench-netlist-selftest: $(FINAL_DIR)/6_final.odb
+	@$(netlist_bench_sim) NETLIST_BENCH_DIR=$(NETLIST_BENCH_DIR)_selftest NETLIST_BENCH_BREAK=1 \
+	  bash tests/netlist_bench.sh $(FINAL_DIR)/6_final.v . test=workload > $(NETLIST_BENCH_DIR)_selftest.log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 1 ] && grep -q 'beats differ from the model' $(NETLIST_BENCH_DIR)_selftest/test=workload.log; then \
+	    echo "pass  inverted output buffer: the workload run fails"; \
+	  else echo "FAIL  inverted output buffer: exit $$code (see $(NETLIST_BENCH_DIR)_selftest.log)"; exit 1; fi
+
 # The check must refuse a DEF that it cannot read.
 check-floorplan-selftest:
 	python3 scripts/check_floorplan.py tests/cases/floorplan_truncated.def --settings flow/settings.tcl; \
@@ -224,7 +244,8 @@ signoff-eco-function: $(ECO_DIR)/design.json
 # the base flow through GDS, the ECO stage on its routed database, and the
 # proofs of both routed netlists.
 ci: signoff-function gds check-floorplan check-floorplan-selftest reports-selftest views-selftest \
-    reset-sim signoff-early equiv-route scan-shift signoff-layout signoff-eco-function eco-gds equiv-eco
+    reset-sim bench-four-state signoff-early equiv-route scan-shift bench-netlist bench-netlist-selftest \
+    signoff-layout signoff-eco-function eco-gds equiv-eco
 
 # ==============================================================================
 # Sign-off
@@ -238,14 +259,16 @@ SIGNOFF_DIR     = build/signoff/tmap
 SIGNOFF_ECO_DIR = build/signoff/tmap-eco
 SIGNOFF_FLAGS  ?=
 
-OWN_CHECKS     = gds check-floorplan reset-sim scan-shift latency reports-built equiv-route views-base
+OWN_CHECKS     = gds check-floorplan reset-sim scan-shift latency bench-four-state bench-netlist reports-built \
+                 equiv-route views-base
 OWN_ECO_CHECKS = eco-gds equiv-eco eco-own-checks views-eco eco-bench-base-no-pause
 
 .PHONY: eco-own-checks
 
 # The project's own checks on the ECO revision: its RTL in the reset
-# simulation and the latency bench, its routed netlist and chains in the scan
-# shift, and its routed layout in the floorplan check and the reports.
+# simulation, the latency bench and the four-state bench runs, its routed
+# netlist and chains in the scan shift and the netlist bench runs, and its
+# routed layout in the floorplan check and the reports.
 eco-own-checks: $(ECO_DIR)/design.json $(ECO_FINAL_DIR)/6_final.odb
 	$(MAKE) reset-sim RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')" \
 	  RESET_SIM_DIR=$(ECO_DIR)/reset_sim
@@ -253,6 +276,10 @@ eco-own-checks: $(ECO_DIR)/design.json $(ECO_FINAL_DIR)/6_final.odb
 	  SCAN_CHAINS=$(ECO_FINAL_DIR)/scan_chains.txt SCAN_DIR=$(ECO_DIR)/scan_shift
 	python3 scripts/check_floorplan.py $(ECO_FINAL_DIR)/6_final.def --settings flow/settings.tcl
 	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk latency BENCH_DIR=$(CURDIR)/$(ECO_DIR)/bench
+	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk -f $(CURDIR)/tools/sim.mk bench-four-state \
+	  BENCH_DIR=$(CURDIR)/$(ECO_DIR)/bench_four_state
+	$(MAKE) -o $(FINAL_DIR)/6_final.odb bench-netlist NETLIST_BENCH_NETLIST=$(ECO_FINAL_DIR)/6_final.v \
+	  NETLIST_BENCH_SOURCE=$(ECO_SRC) NETLIST_BENCH_DIR=$(ECO_DIR)/netlist_bench
 	$(MAKE) reports REPORT_FINAL_DIR=$(ECO_FINAL_DIR) REPORT_DIR=$(ECO_DIR)/reports \
 	  LATENCY_LOGS="$(ECO_DIR)/bench/latency_2/run.log $(ECO_DIR)/bench/latency_4/run.log"
 
