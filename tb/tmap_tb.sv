@@ -1720,6 +1720,22 @@ module tmap_tb;
     if (most_cycles > 20060)
       fail($sformatf("a symbol of four-stream 242-tone RUs took %0d cycles", most_cycles));
 
+    // No write is refused while no lane reads: after a core reset WSTALL
+    // stays at zero while a symbol that fills every bank is written, and
+    // the symbol then comes out whole.
+    core_reset(4);
+    settle();
+    value    = book.empty_table();
+    value[0] = book.make_entry(7, 1, 13, 8, 12, 2000);
+    load_table(value, 0);
+    symbol = book.make_symbol("WSTALL with no read", 0);
+    queue_symbol(symbol);
+    wait_input(symbol);
+    read_expect(REG_WSTALL, 32'hFFFF, 32'h0, "WSTALL after writes with no read");
+    wait_output();
+    strobe_next();
+    wait_output();
+
     // WSTALL is cleared by a core reset
     core_reset(4);
     settle();
