@@ -94,8 +94,9 @@ Run                               Content
                                   after a core reset in mid-user, pilot offsets 126 and 127, a
                                   commit taken by the second of two written symbols in each parity,
                                   adjacent one- and eight-stream RUs, the late small RU behind
-                                  fifteen BCC RUs, WSTALL after a core reset and one symbol, and a
-                                  strobe in the first cycle after a core reset.
+                                  fifteen BCC RUs, WSTALL at zero while a symbol that fills every
+                                  bank is written with no read, WSTALL after a core reset and one
+                                  symbol, and a strobe in the first cycle after a core reset.
 ``+test=registers``               Every byte strobe pattern on both words of an entry, PILOT and
                                   byte offsets, read-only and unmapped addresses, COMMIT writes that
                                   do not commit, a table written one byte at a time and then sent,
@@ -307,6 +308,26 @@ transpose emits exactly N_SD tones a user (8 x 3, 16 x 3, 17 x 6 and
 26 x 9 columns times row groups), which only ``+test=sizes`` checks. A
 bounded check is not a proof, so the item stays open (section 9).
 
+4.5 The ECO revision's draw
+---------------------------
+
+Sign-off's mutants check of signoff/tmap_eco.toml draws over the ECO
+revision's sources, with the twelve runs of section 9. In runs r15 and r16
+it caught 28 of 30 (bar 26) and 19 of 20 of the control draw. Two of its
+survivors are the base's: mutant 13 (section 4.3) and mutant 90 of the
+control draw (section 4.4). The third, mutant 16 of that draw, inverts bank
+13's read flag in the write stall's refused term (``wr_req & bank_read``),
+so that a write to a bank that no lane reads counts as refused. The bench
+bounded WSTALL only from above, and no run showed it.
+
+The review run now writes, after a core reset, a symbol that fills every
+bank, reads WSTALL before the strobe and expects zero, and then checks the
+symbol's beats. With mutant 16 put in by hand, the review run fails on both
+revisions ("WSTALL after writes with no read: 0x014 reads 0x0000007b,
+expected 0x00000000"); without it, every run of both revisions passes. The
+mutants check of run r17, with the new case, caught 29 of 30 and 19 of 20
+of the control draw; its survivors are mutants 13 and 90 alone.
+
 5 Reset simulation
 ==================
 
@@ -463,8 +484,8 @@ sign-off run.
 7 Commands
 ==========
 
-The commands below repeat the figures of sections 2 to 6. Scratch output is
-written outside the repository.
+The commands below repeat the figures of sections 2 to 6 and 10. Scratch
+output is written outside the repository.
 
 ==========================================================================  =================================
 Command                                                                     Gives
@@ -477,6 +498,9 @@ Command                                                                     Give
 ``make reset-sim RESET_SIM_DIR=DIR``                                        the reset simulation
 ``make reset-sim RTL_FILES="..." RESET_SIM_DIR=DIR``                        the same on a faulty copy
 ``make latency``                                                            grant-to-port latency
+``make bench-four-state BENCH_DIR=DIR``                                     every run of the list, four-state
+``make bench-netlist NETLIST_BENCH_DIR=DIR``                                every run on the routed netlist
+``make bench-netlist-selftest``                                             the netlist runs on a bad netlist
 ``signoff run signoff/tmap.toml --only faults --out DIR``                   the planted faults
 ``DIR/verilator/Vtmap_tb +test=boundary +period_ns=0.6779``                 the fault of section 8 alone
 ==========================================================================  =================================
@@ -538,7 +562,50 @@ the base rule gives no bound, and with two lanes the packer's skid buffer
 paces the reads of a one-stream RU, which leaves gaps for the writes in this
 table. On the ECO revision the run reaches the bound of three.
 
-10 Open items
+10 Four-state and netlist runs
+==============================
+
+The runs of sections 2 and 9 are also made in the four-state simulator on
+the RTL and on each revision's routed netlist. ``make signoff`` runs both on
+both revisions: ``make bench-four-state`` and ``make bench-netlist`` for the
+base revision, and the same runs on the patched copy under build/eco/src with
+the ECO revision's netlist among the ECO revision's own checks. CI runs the
+base revision's four-state and netlist runs and the netlist runs' selftest.
+
+* In the four-state runs every register and memory starts at X, and each
+  run takes the seed of its place in the list.
+* tests/netlist_bench.sh runs the bench on a routed netlist with the kit's
+  RVT cell models, and with RVT copies under the LVT and SLVT names, at zero
+  delay (the models' specify blocks off) and from X. The bench drives
+  scan_en low. Every beat is checked against the model, as on the RTL.
+
+The results below come from run r17 (``make signoff`` on a clean clone of
+commit b845102, release 1.0); run r16 on commit 5cd295a, before the review
+run's WSTALL case, gave the same verdicts and figures. The times are those
+of the netlist runs, beside the other jobs of that run.
+
+==========  =====  ==================  ==================  ===========================
+Revision    Runs   Four-state RTL      Routed netlist      Figures, equal in both
+==========  =====  ==================  ==================  ===========================
+Base        11     all pass            all pass, 5 to      symbol_cycles 15,925
+                                       40 s a run
+ECO         12     all pass            all pass, 4 to      symbol_cycles 15,925 and,
+                                       52 s a run          in no_pause, 12,571 with a
+                                                           longest refused run of 3
+==========  =====  ==================  ==================  ===========================
+
+``make bench-netlist-selftest`` turns the buffer that drives
+m_axis_tdata[0] into an inverter in a copy of the base netlist. The workload
+run then fails on all three symbols ("4096 of 4096 beats differ from the
+model, the first at tone 0"), and the target passes only on that failure.
+
+Sign-off's gatesim check runs the bench on the synthesised and the final
+netlist from three random two-state starts and from all ones, in each whole
+sign-off run. The netlist runs here add the four-state start from X. Neither
+has delays, so they show neither hold nor glitch behaviour of the clock
+gates; timing rests on sign-off's static timing.
+
+11 Open items
 =============
 
 The open items are listed below.
@@ -547,5 +614,5 @@ The open items are listed below.
 Item                                        State
 ==========================================  ==========================================================
 Mutant 90                                   Survivor without a completed proof (section 4.4).
-Gate-level and four-state bench runs        Not run for this document.
+Netlist runs with delays                    Not run: the netlist runs are at zero delay (section 10).
 ==========================================  ==========================================================

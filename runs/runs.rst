@@ -36,6 +36,8 @@ r12  2575bc8  2      GDS        78,946  +13.7   0       +9.5     0         0    
 r13  ECO 3    2      GDS        78,970  -43.3   -94     +9.5     0         0        not kept
 r14  d1a3adb  2      GDS        78,972  -71.9   flow    +10.2    0         0        not kept
 r15  ed98ad1  2      GDS        79,045  +13.2   0       +9.5     0         0        not kept
+r16  5cd295a  2      GDS        78,946  +13.7   0       +9.5     0         0        10,922
+r17  b845102  2      GDS        78,946  +13.7   0       +9.5     0         0        10,922
 ===  =======  =====  =========  ======  ======  ======  =======  ========  =======  ========
 
 Rows r10 to r15 are the ECO stage's runs on the routed base of r09. Rows
@@ -44,7 +46,8 @@ form; r14 and r15 name their commits. Cell counts of r10 to r14 are the
 base's placed cells with the cells that the stage added less those it
 removed, and r15's is sign-off's. The ECO runs' area was not kept. r10, r11
 and r14 give the stage's own slack ("flow"); r13 and r15 give sign-off's
-slack check on their layouts.
+slack check on their layouts. The rows of r16 and r17 give the base
+revision; the ECO revision's figures of both runs equal those of r15.
 
 2 Records
 =========
@@ -69,3 +72,5 @@ that followed.
 * Run r14: ECO stage with the requests gated at the top, failed.
 * Run r15: ECO stage with the force in a register, whole sign-off of the
   ECO revision passes.
+* Runs r16 and r17: ``make signoff`` with the release bars on a clean clone,
+  both revisions; r17 is release 1.0.
