@@ -608,11 +608,26 @@ gates; timing rests on sign-off's static timing.
 11 Open items
 =============
 
-The open items are listed below.
+The open items of verification and of the layout are listed below, with
+the run that measured each. None of them is a sign-off miss, so
+signoff/pending stays empty.
 
 ==========================================  ==========================================================
 Item                                        State
 ==========================================  ==========================================================
-Mutant 90                                   Survivor without a completed proof (section 4.4).
+Mutant 90                                   Survivor without a completed proof (section 4.4), in both
+                                            revisions' draws (run r17).
 Netlist runs with delays                    Not run: the netlist runs are at zero delay (section 10).
+cfg_clk against core_clk                    The cfg_clk registers' mean arrival lies 7.2 ps before
+                                            core_clk's at SS and 5.7 ps at FF on the base revision,
+                                            7.4 ps and 5.8 ps on the ECO revision (clock report of
+                                            run r17), against the plan's aim of 7 ps. The trees are
+                                            balanced at both corners since run r09; the crossing
+                                            paths keep at least 55.8 ps of setup and 20.5 ps of
+                                            hold.
+ECO setup margin                            About 11 ps through the two new flops at the end of the
+                                            ECO stage (run r15), against 13.2 ps at the worst
+                                            endpoint of the ECO revision (run r17).
+Abstract LEF                                4.4 MB for each revision, since it carries every
+                                            implant-layer shape as an obstruction.
 ==========================================  ==========================================================
