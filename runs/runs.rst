@@ -46,6 +46,7 @@ r22  583d935  2      GDS        79,047  -16.7   -19     +10.1    0         0    
 r22  a09eb96  2      GDS        79,083  +18.0   0       +9.9     0         0        10,922
 r23  3587675  2      GDS        78,870  +10.5   0       +8.1     0         0        10,922
 r24  4f761a7  2      GDS        78,870  +10.5   0       +8.1     0         0        10,922
+r25  8f65a9b  2      GDS        78,962  +10.4   0       +7.7     0         0        not kept
 ===  =======  =====  =========  ======  ======  ======  =======  ========  =======  ========
 
 Rows r10 to r15 are the ECO stage's runs on the routed base of r09. Rows
@@ -63,7 +64,8 @@ r20's ECO run was lost when the machine was shut down, and r21 repeated its
 record. The first row of r22 gives the flow's final stage, since that layout
 was not signed off. The second row of r22 and the row of r23 give sign-off's
 slack check alone (setup at SS, hold at FF), and their cell counts include
-the 768 spare cells.
+the 768 spare cells. The row of r25 gives the ECO revision, whose area was
+not kept.
 
 2 Records
 =========
@@ -102,3 +104,5 @@ that followed.
 * Run r24: ``make signoff`` with the release bars on a clean clone, both
   revisions of the release 1.1 candidate (the ECO revision fails the
   record check), and CI's time alone.
+* Run r25: the ECO revision's whole sign-off run with ``--record`` on the
+  release 1.1 layouts; the base revision's run beside it ran out of memory.
