@@ -47,6 +47,7 @@ r22  a09eb96  2      GDS        79,083  +18.0   0       +9.9     0         0    
 r23  3587675  2      GDS        78,870  +10.5   0       +8.1     0         0        10,922
 r24  4f761a7  2      GDS        78,870  +10.5   0       +8.1     0         0        10,922
 r25  8f65a9b  2      GDS        78,962  +10.4   0       +7.7     0         0        not kept
+r26  e91ec4f  2      GDS        78,870  +10.5   0       +8.1     0         0        10,922
 ===  =======  =====  =========  ======  ======  ======  =======  ========  =======  ========
 
 Rows r10 to r15 are the ECO stage's runs on the routed base of r09. Rows
@@ -65,7 +66,8 @@ record. The first row of r22 gives the flow's final stage, since that layout
 was not signed off. The second row of r22 and the row of r23 give sign-off's
 slack check alone (setup at SS, hold at FF), and their cell counts include
 the 768 spare cells. The row of r25 gives the ECO revision, whose area was
-not kept.
+not kept. The row of r26 gives the base revision of release 1.1; its ECO
+revision's figures equal those of r25.
 
 2 Records
 =========
@@ -106,3 +108,5 @@ that followed.
   record check), and CI's time alone.
 * Run r25: the ECO revision's whole sign-off run with ``--record`` on the
   release 1.1 layouts; the base revision's run beside it ran out of memory.
+* Run r26: ``make signoff`` with the release bars on a clean clone, both
+  revisions; r26 is release 1.1.
