@@ -25,6 +25,13 @@ $(MODEL_BUILD)/ownership.m: $(MODEL_DIR)/ownership.m
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Strobes stay matched to their symbols only if each dropped strobe consumes
+# one. With only the first drop of a hold remembered, a later strobe reads an
+# earlier symbol.
+$(MODEL_BUILD)/ownership_one_drop.m: $(MODEL_DIR)/ownership.m
+	@mkdir -p $(@D)
+	sed -e 's/^  DROPALL : true; /  DROPALL : false;/' $< > $@
+
 $(MODEL_BUILD)/grant_base.m: $(MODEL_DIR)/grant.m
 	@mkdir -p $(@D)
 	cp $< $@
@@ -86,8 +93,9 @@ define expect_error
 	@echo "model: $(1): expected counterexample \"$(2)\" found"
 endef
 
-model-ownership: $(MODEL_BUILD)/ownership.exe
+model-ownership: $(MODEL_BUILD)/ownership.exe $(MODEL_BUILD)/ownership_one_drop.exe
 	$(call clean_run,ownership)
+	$(call expect_error,ownership_one_drop,lanes read another symbol's word)
 
 model-grant: $(MODEL_BUILD)/grant_base.exe $(MODEL_BUILD)/grant_eco.exe \
              $(MODEL_BUILD)/grant_base_starve.exe $(MODEL_BUILD)/grant_eco_unregistered.exe \

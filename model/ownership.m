@@ -8,6 +8,7 @@ const
   SYMMOD  : 4;      -- symbol numbers are kept modulo this
   DISCMAX : 2;      -- encoder lag that the model allows
   RESETS  : 1;      -- core resets in one run
+  DROPALL : true;   -- every dropped strobe consumes its symbol
 
 type
   parity_t  : 0..1;
@@ -46,10 +47,11 @@ var
   wside_par   : parity_t;
   wside_drop  : boolean;
   read_busy   : boolean;
+  send_busy   : boolean;
   read_par    : parity_t;
   read_zero   : boolean;
   strobe_held : boolean;
-  strobe_skip : boolean;
+  drops       : 0..DISCMAX + 2;
   strobe_drop : boolean;
 
   -- ==========================================================================
@@ -66,6 +68,7 @@ var
   rgo_par     : parity_t;
   rgo_zero    : boolean;
   rdone_valid : boolean;
+  last_valid  : boolean;
   strobe_in   : boolean;
 
   -- ==========================================================================
@@ -85,6 +88,7 @@ var
   walker_par  : parity_t;
   walker_zero : boolean;
   walker_word : word_t;
+  beats_out   : boolean;
 
   -- ==========================================================================
   -- Table and software
@@ -98,6 +102,7 @@ var
   -- Observers
   -- ==========================================================================
   strobe_count : symbol_t;
+  ahead       : -2..DISCMAX;
   strobe_num  : symbol_t;
   held_num    : symbol_t;
   rgo_num     : symbol_t;
@@ -137,6 +142,7 @@ begin
   undefine rgo_par;
   undefine rgo_zero;
   rdone_valid := false;
+  last_valid := false;
   strobe_in := false;
 end;
 
@@ -153,10 +159,11 @@ begin
   undefine wside_par;
   undefine wside_drop;
   read_busy := false;
+  send_busy := false;
   undefine read_par;
   undefine read_zero;
   strobe_held := false;
-  strobe_skip := false;
+  drops := 0;
   clear_messages();
   parser := P_REALIGN;
   undefine parser_par;
@@ -165,10 +172,12 @@ begin
   undefine walker_par;
   undefine walker_zero;
   undefine walker_word;
+  beats_out := false;
   commit_ack := false;
   newest := 0;
   same := true;
   strobe_count := 0;
+  ahead := 0;
   undefine strobe_num;
   undefine held_num;
   undefine rgo_num;
@@ -192,11 +201,8 @@ begin
     if parity[p].owner = WRITING & parity[p].symbol = read_next then
       parity[p].consumed := true;
     end;
-    if discard = DISCMAX then
-      saturated := true;
-    else
-      discard := discard + 1;
-    end;
+    assert discard < DISCMAX "discard count past the strobes ahead of the input";
+    discard := discard + 1;
   end;
   read_next := inc_symbol(read_next);
 end;
@@ -219,10 +225,28 @@ begin
     read_zero := true;
   end;
   read_busy := true;
+  send_busy := true;
   rgo_valid := true;
   rgo_zero := read_zero;
   if !read_zero then
     rgo_par := read_par;
+  end;
+end;
+
+-- Start the held strobe's symbol, and consume one symbol for each strobe
+-- dropped while it was held.
+procedure take_held();
+begin
+  if strobe_held then
+    strobe_held := false;
+    start_read(held_num);
+    undefine held_num;
+    for i : 1..DISCMAX + 2 do
+      if i <= drops & (DROPALL | i = 1) then
+        consume();
+      end;
+    end;
+    drops := 0;
   end;
 end;
 
@@ -253,6 +277,11 @@ rule "strobe"
   !strobe_in
 ==>
 begin
+  if ahead = DISCMAX then
+    saturated := true;
+  else
+    ahead := ahead + 1;
+  end;
   strobe_in := true;
   strobe_num := strobe_count;
   strobe_count := inc_symbol(strobe_count);
@@ -383,6 +412,10 @@ begin
     parity[wside_par].owner := WRITTEN;
   end;
   write_next := inc_symbol(write_next);
+  if ahead = -2 then
+    error "control: closed a third symbol ahead of the strobes";
+  end;
+  ahead := ahead - 1;
   wside := W_IDLE;
   undefine wside_par;
   undefine wside_drop;
@@ -397,15 +430,14 @@ rule "control receives strobe"
 ==>
 begin
   strobe_in := false;
-  if read_busy then
+  if read_busy | send_busy then
     if !strobe_held then
       strobe_held := true;
       held_num := strobe_num;
-    elsif !strobe_skip then
-      strobe_skip := true;
-      strobe_drop := true;
     else
-      saturated := true;
+      assert drops < DISCMAX + 2 "more drops than strobes ahead of the input";
+      drops := drops + 1;
+      strobe_drop := true;
     end;
   else
     start_read(strobe_num);
@@ -427,14 +459,24 @@ begin
   read_busy := false;
   undefine read_par;
   undefine read_zero;
-  if strobe_held then
-    strobe_held := false;
-    start_read(held_num);
-    undefine held_num;
-    if strobe_skip then
-      strobe_skip := false;
-      consume();
-    end;
+  if !send_busy then
+    take_held();
+  end;
+end;
+
+-- The last beat follows the walker's last read, but its news may reach
+-- symbol control first.
+rule "control receives last beat"
+  last_valid & !rgo_valid
+==>
+begin
+  if !send_busy then
+    error "control: last beat while idle";
+  end;
+  last_valid := false;
+  send_busy := false;
+  if !read_busy then
+    take_held();
   end;
 end;
 
@@ -451,6 +493,7 @@ begin
   end;
   rgo_valid := false;
   walker_busy := true;
+  beats_out := true;
   walker_zero := rgo_zero;
   walker_word := 0;
   walker_num := rgo_num;
@@ -479,6 +522,14 @@ begin
   else
     walker_word := walker_word + 1;
   end;
+end;
+
+rule "port takes the last beat"
+  beats_out & !walker_busy & !last_valid
+==>
+begin
+  beats_out := false;
+  last_valid := true;
 end;
 
 rule "lanes send a zero symbol"
@@ -576,9 +627,10 @@ end;
 -- Properties
 -- ============================================================================
 
--- The encoder is never more than DISCMAX symbols behind the strobes, and no
--- third strobe comes while one is held and one dropped. The design saturates
--- there, and the model drops every state past that.
+-- No strobe comes while DISCMAX strobes wait for their symbols' input to
+-- end. The discard count then stays within DISCMAX, and the drops of one
+-- hold within DISCMAX + 2. The design counts both to 255, and the model
+-- drops every state past its own bound.
 assume "encoder lag within the discard count"
   !saturated;
 

@@ -150,6 +150,7 @@ module tmap
   logic [2:0]  rd_symbol_n;
   logic [6:0]  rd_pilot_index;
   logic        rd_done;
+  logic        last_taken;
   logic        error_underrun;
   logic        error_dropped;
 
@@ -195,6 +196,7 @@ module tmap
     .rd_symbol_n    (rd_symbol_n),
     .rd_pilot_index (rd_pilot_index),
     .rd_done        (rd_done),
+    .last_taken     (last_taken),
     .error_underrun (error_underrun),
     .error_dropped  (error_dropped),
     .symbols_sent   (symbols_sent)
@@ -513,7 +515,8 @@ module tmap
     .m_axis_tuser   (m_axis_tuser),
     .m_axis_tlast   (m_axis_tlast),
     .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tready  (m_axis_tready)
+    .m_axis_tready  (m_axis_tready),
+    .last_taken     (last_taken)
   );
 
   // chains are stitched after placement

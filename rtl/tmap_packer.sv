@@ -32,7 +32,9 @@ module tmap_packer
   output logic [19:0]                       m_axis_tuser,
   output logic                              m_axis_tlast,
   output logic                              m_axis_tvalid,
-  input  logic                              m_axis_tready
+  input  logic                              m_axis_tready,
+
+  output logic                              last_taken
 );
 
   localparam int SLOT_INDEX  = $clog2(DEPTH);
@@ -221,6 +223,15 @@ module tmap_packer
         head <= head + SLOT_INDEX'(1);
       end
       release_head <= issue_load;
+    end
+  end
+
+  // the end of a symbol for symbol control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_taken <= 1'b0;
+    end else begin
+      last_taken <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
     end
   end
 

@@ -26,6 +26,7 @@ module tmap_symbol_ctrl (
   output logic [2:0]  rd_symbol_n,
   output logic [6:0]  rd_pilot_index,
   input  logic        rd_done,
+  input  logic        last_taken,
 
   output logic        error_underrun,
   output logic        error_dropped,
@@ -62,9 +63,10 @@ module tmap_symbol_ctrl (
   write_state_t      write_state;
   logic        read_busy;
   logic        read_data;
+  logic        send_busy;
   logic        strobe_q;
   logic        strobe_held;
-  logic        strobe_skip;
+  logic [7:0]  drops;
   logic [2:0]  next_symbol_n;
   logic [6:0]  next_pilot;
 
@@ -88,8 +90,9 @@ module tmap_symbol_ctrl (
   logic        read_continues;
   logic        read_busy_d;
   logic        read_data_d;
+  logic        send_busy_d;
   logic        strobe_held_d;
-  logic        strobe_skip_d;
+  logic [7:0]  drops_d;
   logic [2:0]  next_symbol_n_d;
   logic [6:0]  next_pilot_d;
 
@@ -103,11 +106,14 @@ module tmap_symbol_ctrl (
   logic        read_writing;
   logic        skip_ready;
   logic        skip_writing;
+  logic        skip_fresh;
   logic        start;
   logic        start_zero;
+  logic        start_fresh;
   logic [2:0]  start_symbol_n;
   logic [6:0]  start_pilot;
   logic [1:0]  skip_symbol;
+  logic [8:0]  consumed_count;
   logic        dropped;
   logic        go;
   logic        go_drop;
@@ -121,6 +127,23 @@ module tmap_symbol_ctrl (
     pilot_base = (offset == 7'd127) ? 7'd0 : offset;
   endfunction
 
+  function automatic logic [6:0] pilot_advance(input logic [6:0] index, input logic [8:0] count);
+    logic [9:0] sum;
+    sum = {3'd0, index} + {1'd0, count};
+    for (int i = 0; i < 3; i++) begin
+      if (sum >= 10'd127) begin
+        sum = sum - 10'd127;
+      end
+    end
+    pilot_advance = sum[6:0];
+  endfunction
+
+  function automatic logic [7:0] discard_add(input logic [7:0] count, input logic [8:0] step);
+    logic [9:0] sum;
+    sum = {2'd0, count} + {1'd0, step};
+    discard_add = (sum > 10'(DISCARD_MAX)) ? DISCARD_MAX : sum[7:0];
+  endfunction
+
   // The symbol after the next one shares its parity with the symbol just
   // released, so its state is taken after the release.
   always_comb begin
@@ -130,11 +153,13 @@ module tmap_symbol_ctrl (
     end
   end
 
-  assign read_continues    = read_busy && !rd_done;
+  // A symbol ends when the walker has made its last read and the port has
+  // taken its last beat. The parity is released at the first of the two.
+  assign read_continues = (read_busy && !rd_done) || (send_busy && !last_taken);
   assign take_held      = !read_continues && strobe_held;
   assign take_new       = !read_continues && !strobe_held && strobe_q;
   assign take           = take_held || take_new;
-  assign skip           = take_held && strobe_skip;
+  assign skip           = take_held && (drops != 8'd0);
 
   assign read_parity_next         = read_next[0];
   assign read_ready     = (owner[read_parity_next] == OWNER_WRITTEN) && (sequence_bit[read_parity_next] == read_next[1]);
@@ -145,10 +170,16 @@ module tmap_symbol_ctrl (
   assign skip_ready     = (owner_released[skip_parity] == OWNER_WRITTEN) && (sequence_bit[skip_parity] == skip_symbol[1]);
   assign skip_writing   = (owner_released[skip_parity] == OWNER_WRITING) && (sequence_bit[skip_parity] == skip_symbol[1]);
 
+  assign skip_fresh     = (skip_ready || skip_writing) && fresh[skip_parity];
+  assign consumed_count = {1'b0, drops} + 9'd1;
+
+  // A symbol that loaded a commit restarts the numbering at its own strobe,
+  // whether that strobe reads it, consumes it or drops it.
   assign start          = take;
   assign start_zero     = !read_ready;
-  assign start_symbol_n = (read_ready && fresh[read_parity_next]) ? 3'd0 : next_symbol_n;
-  assign start_pilot    = (read_ready && fresh[read_parity_next]) ? pilot_base(work_pilot_z[read_parity_next]) : next_pilot;
+  assign start_fresh    = (read_ready || read_writing) && fresh[read_parity_next];
+  assign start_symbol_n = start_fresh ? 3'd0 : next_symbol_n;
+  assign start_pilot    = start_fresh ? pilot_base(work_pilot_z[read_parity_next]) : next_pilot;
 
   assign reserve_parity = write_next[0];
 
@@ -161,10 +192,11 @@ module tmap_symbol_ctrl (
     read_next_d     = read_next;
     discard_d       = discard;
     write_state_d         = write_state;
-    read_busy_d    = read_continues;
+    read_busy_d     = read_busy && !rd_done;
     read_data_d     = read_data;
+    send_busy_d     = send_busy && !last_taken;
     strobe_held_d   = strobe_held;
-    strobe_skip_d   = strobe_skip;
+    drops_d         = drops;
     next_symbol_n_d = next_symbol_n;
     next_pilot_d    = next_pilot;
     dropped         = 1'b0;
@@ -175,39 +207,49 @@ module tmap_symbol_ctrl (
     if (take) begin
       if (read_ready) begin
         owner_next[read_parity_next] = OWNER_READING;
-        fresh_d[read_parity_next]    = 1'b0;
       end else begin
         if (read_writing) begin
           consumed_d[read_parity_next] = 1'b1;
         end
-        if (discard_d != DISCARD_MAX) begin
-          discard_d = discard_d + 8'd1;
-        end
+        discard_d = discard_add(discard_d, 9'd1);
       end
-      read_busy_d    = 1'b1;
+      if (read_ready || read_writing) begin
+        fresh_d[read_parity_next] = 1'b0;
+      end
+      read_busy_d     = 1'b1;
       read_data_d     = read_ready;
+      send_busy_d     = 1'b1;
       read_next_d     = read_next + 2'd1;
       next_symbol_n_d = start_symbol_n + 3'd1;
       next_pilot_d    = pilot_step(start_pilot);
       strobe_held_d   = 1'b0;
     end
 
-    // a dropped strobe consumes its symbol right after the held one starts
+    // The strobes dropped during the hold consume the symbols right after the
+    // held one, in the cycle in which it starts. Only the first of them can
+    // have begun, because the second shares its parity with the held symbol.
     if (skip) begin
       if (skip_ready) begin
         owner_next[skip_parity] = OWNER_FREE;
+        discard_d = discard_add(discard_d, {1'b0, drops} - 9'd1);
       end else begin
         if (skip_writing) begin
           consumed_d[skip_parity] = 1'b1;
         end
-        if (discard_d != DISCARD_MAX) begin
-          discard_d = discard_d + 8'd1;
-        end
+        discard_d = discard_add(discard_d, {1'b0, drops});
       end
-      read_next_d     = read_next + 2'd2;
-      next_symbol_n_d = start_symbol_n + 3'd2;
-      next_pilot_d    = pilot_step(pilot_step(start_pilot));
-      strobe_skip_d   = 1'b0;
+      if (skip_ready || skip_writing) begin
+        fresh_d[skip_parity] = 1'b0;
+      end
+      read_next_d = read_next + 2'd1 + drops[1:0];
+      if (skip_fresh) begin
+        next_symbol_n_d = drops[2:0];
+        next_pilot_d    = pilot_advance(pilot_base(work_pilot_z[skip_parity]), {1'b0, drops});
+      end else begin
+        next_symbol_n_d = start_symbol_n + consumed_count[2:0];
+        next_pilot_d    = pilot_advance(start_pilot, consumed_count);
+      end
+      drops_d = 8'd0;
     end
 
     // strobe while busy
@@ -215,8 +257,10 @@ module tmap_symbol_ctrl (
       if (!strobe_held_d) begin
         strobe_held_d = 1'b1;
       end else begin
-        strobe_skip_d = 1'b1;
-        dropped       = 1'b1;
+        if (drops_d != DISCARD_MAX) begin
+          drops_d = drops_d + 8'd1;
+        end
+        dropped = 1'b1;
       end
     end
 
@@ -243,15 +287,22 @@ module tmap_symbol_ctrl (
       owner_next[reserve_parity] = OWNER_WRITING;
       sequence_d[reserve_parity] = write_next[1];
       consumed_d[reserve_parity] = discard_d != 8'd0;
+      fresh_d[reserve_parity]    = 1'b0;
       write_state_d                    = WRITE_LOAD;
     end
 
-    // table loaded
+    // A consumed symbol that loads a commit was the first of its PPDU. The
+    // strobes since its own are the consumed symbols still to be discarded,
+    // itself included, so the numbering restarts from that count.
     if ((write_state == WRITE_LOAD) && load_done) begin
       go                 = 1'b1;
       go_drop            = consumed_d[wr_parity];
-      fresh_d[wr_parity] = load_commit;
-      write_state_d            = WRITE_ACTIVE;
+      fresh_d[wr_parity] = load_commit && !consumed_d[wr_parity];
+      if (load_commit && consumed_d[wr_parity]) begin
+        next_symbol_n_d = discard_d[2:0];
+        next_pilot_d    = pilot_advance(pilot_base(work_pilot_z[wr_parity]), {1'b0, discard_d});
+      end
+      write_state_d      = WRITE_ACTIVE;
     end
   end
 
@@ -273,9 +324,10 @@ module tmap_symbol_ctrl (
       write_state         <= WRITE_IDLE;
       read_busy     <= 1'b0;
       read_data     <= 1'b0;
+      send_busy     <= 1'b0;
       strobe_q      <= 1'b0;
       strobe_held   <= 1'b0;
-      strobe_skip   <= 1'b0;
+      drops         <= '0;
       next_symbol_n <= '0;
       next_pilot    <= '0;
     end else begin
@@ -289,9 +341,10 @@ module tmap_symbol_ctrl (
       write_state         <= write_state_d;
       read_busy     <= read_busy_d;
       read_data     <= read_data_d;
+      send_busy     <= send_busy_d;
       strobe_q      <= sym_strobe;
       strobe_held   <= strobe_held_d;
-      strobe_skip   <= strobe_skip_d;
+      drops         <= drops_d;
       next_symbol_n <= next_symbol_n_d;
       next_pilot    <= next_pilot_d;
     end
@@ -335,7 +388,7 @@ module tmap_symbol_ctrl (
         rd_symbol_n    <= start_symbol_n;
         rd_pilot_index <= start_pilot;
       end
-      if (read_busy && rd_done) begin
+      if (send_busy && last_taken) begin
         symbols_sent <= symbols_sent + 16'd1;
       end
     end
