@@ -18,6 +18,14 @@ set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -setup 40 [get_clocks cfg_clk]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk cfg_clk}]
 
+# The two clocks may arrive at the block's pins up to 10 ps apart, in either
+# order. Each path between them takes that allowance on top of its capture
+# clock's own uncertainty, for setup and for hold.
+set_clock_uncertainty -setup 50 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 30 -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
+set_clock_uncertainty -hold  18 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold  18 -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
+
 # The flow sources this file again once the tree is built, which turns the
 # port budgets below into offsets from the registers' mean clock arrival.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
