@@ -76,14 +76,17 @@ first user of each symbol and on no other beat.
 
 A symbol is complete when every valid user of its table has closed. The next
 beat must then carry s_axis_tuser[4]. A symbol whose table has no valid user
-is complete at its first beat.
+is closed at its first beat, which is then a beat for an entry that is not
+valid (section 2.3). That beat sets ERROR[3], and the symbol is sent with
+every beat zero and mask 0.
 
 2.2 Flow control
 ----------------
 
-The parser takes beats into a queue of four. s_axis_tready is low during a
-core reset and while that queue is full, which it becomes when the parser
-stops in one of these cases:
+The parser takes beats into a queue that holds four beats, the first beat
+of a symbol that waits for its parity or its load included. s_axis_tready is
+low during a core reset and while that queue is full, which it becomes when
+the parser stops in one of these cases:
 
 * a first beat is waiting for its parity to be released by the lanes,
 * the working copy for the new symbol is being loaded (section 12 of the
@@ -102,8 +105,9 @@ specification).
 2.3 Bit count mismatch
 ----------------------
 
-The cases below are bit count mismatches. Each sets ERROR[3]. The symbol is
-then closed as written. Tones of users that had not completed carry whatever
+The cases below are bit count mismatches. Each sets ERROR[3], also inside a
+symbol that an underrun or a dropped strobe has consumed. The symbol is then
+closed as written. Tones of users that had not completed carry whatever
 the buffer holds (data of an earlier symbol, or unknown values after
 power-up), while the stream mask still shows their RU. After the mismatch the
 parser accepts and discards beats until one has s_axis_tuser[4] set.
@@ -127,8 +131,13 @@ sym_strobe is a one-cycle pulse that asks for the next symbol. Strobes are
 counted from the end of the core reset, and strobe k sends input symbol k
 (section 8 of the specification). A strobe for a symbol that is not yet
 written gives a zero symbol and ERROR[4]. A strobe while a symbol is being
-sent is held, one deep. A further strobe while one is held is dropped and sets
-ERROR[5]. A strobe during a core reset is ignored.
+sent is held, one deep, until the last beat of that symbol has been taken at
+m_axis. A further strobe while one is held is dropped and sets ERROR[5]. A
+strobe during a core reset is ignored.
+
+Strobes stay matched to symbols while at most 255 consumed symbols (underruns
+and dropped strobes) wait for their input. More is outside the range of the
+block, and strobes and symbols then stay mismatched until a core reset.
 
 4 Tone output (m_axis)
 ======================
@@ -162,12 +171,18 @@ receiver must discard that partial symbol.
 
 The registers are 32 bits wide on a 12-bit byte address. Address bits [1:0]
 are ignored. The slave accepts a write address and its data in the same
-cycle, one write and one read at a time, and returns the response in the
-next cycle. Every AXI4-Lite output is driven by a register, so awready and
-wready rise in the cycle after awvalid and wvalid are both seen high, and
-arready in the cycle after arvalid. Byte strobes apply to RW fields.
-Unmapped addresses read as 0, and writes to them or to RO registers are
-ignored. Both answer OKAY.
+cycle, one write and one read at a time. Every AXI4-Lite output is driven by
+a register, so awready and wready rise in the cycle after awvalid and wvalid
+are both seen high, and arready in the cycle after arvalid.
+
+When awready and wready are high in cfg_clk cycle c, bvalid is high from
+cycle c + 2. When arready is high in cycle c, rvalid is high from c + 2. A
+write to ERROR with wstrb[0] set and a 1 in wdata[6:0] waits for the
+acknowledge of the core, so its bvalid is high from c + 4.
+
+Byte strobes apply to RW and RW1C fields, so a 1 written to ERROR while
+wstrb[0] is low clears nothing. Unmapped addresses read as 0, and writes to
+them or to RO registers are ignored. Both answer OKAY.
 
 5.2 Map
 -------
@@ -209,17 +224,20 @@ Address         Name          Access  Reset             Fields
 0x104 + 8e      ENTRY_B(e)    RW      0x0000_0000       [11:0] scale
 ==============  ============  ======  ================  ==================================
 
-Entries e run from 0 to 15. Bits not listed read as 0. PILOT and the entries
-form the shadow table, and the size codes are those of section 4.1 of the
-specification. The pilot index is (n + z) mod 127, so z = 127 acts as 0.
+Entries e run from 0 to 15. COMMIT reads as 0, and bits not listed read as
+0. PILOT and the entries form the shadow table, and the size codes are those
+of section 4.1 of the specification. The pilot index is (n + z) mod 127, so
+z = 127 acts as 0.
 
 5.3 Status
 ----------
 
-STATUS[0] is set by an accepted commit and cleared when the commit has been
-loaded into a working copy by the next symbol start. While it is set the
-shadow is locked. STATUS[1] follows the core reset with at most two cfg_clk
-cycles of delay. STATUS[3:2] and STATUS[31:16] are cleared by a core reset.
+STATUS[0] is set by an accepted commit. The core takes the shadow in the
+first cycle of the table load at the next symbol start, and STATUS[0] is
+cleared at most three cfg_clk cycles later, long before the load ends. While
+it is set the shadow is locked. STATUS[1] follows the core reset with at most
+two cfg_clk cycles of delay. STATUS[3:2] and STATUS[31:16] are cleared by a
+core reset.
 STATUS[31:16] counts every symbol, data or zero, whose last beat has been
 taken at m_axis.
 
@@ -234,11 +252,15 @@ either parity.
 
 * A write to COMMIT with wdata[0] and wstrb[0] set commits the shadow. Other
   writes to COMMIT have no effect.
-* A commit or a write to the shadow while STATUS[0] is set has no effect and
-  answers SLVERR.
+* While STATUS[0] is set, a commit or a write to the shadow has no effect and
+  answers SLVERR. A write to the shadow does so whatever its byte strobes.
 * While the core is in reset, writes to COMMIT and ERROR are held with
   s_axil_awready and s_axil_wready low. They are performed in the first cycle
   after the core reset. Reads and other writes go on as normal.
+* A write to COMMIT or ERROR that is accepted after the core reset has begun
+  but before STATUS[1] shows it is performed as if held. A commit stays
+  pending and is loaded by the first symbol after the reset, and a clear
+  finds the flags already cleared by the reset.
 * ERROR flags are set by events in the core and stay set until a 1 is written
   to them or the core is reset. A cfg reset alone keeps them. A flag is
   visible at most four cfg_clk cycles after its event.
@@ -275,6 +297,12 @@ Commit against a symbol start               A commit seen by the core in the cyc
                                             a later one by the next symbol. Software cannot
                                             tell the two apart, so the order is free. A table
                                             is never loaded in part.
+Core reset against a symbol start that      A commit still pending when the core reset begins
+loads a commit                              stays pending and is loaded by the first symbol
+                                            after the reset. A commit that the core has
+                                            already taken is lost with the working copies.
+                                            The order is free, and software reads STATUS[0]
+                                            after the reset to learn which.
 Commit or ERROR clear during a core reset   Held with awready and wready low until the first
                                             cycle after the core reset, then performed.
 AXI4-Lite access during a cfg reset         Not accepted, every ready and valid is low. An
@@ -292,8 +320,10 @@ Underrun against a late word                A strobe taken in the cycle in which
                                             symbol is sent, ERROR[4] is set and the symbol's
                                             input is discarded.
 Strobe while a symbol is being sent         Held, one deep, and taken in the cycle after the
-                                            last beat. A further strobe is dropped, sets
-                                            ERROR[5] and consumes its symbol.
+                                            last beat has been taken at m_axis (tvalid and
+                                            tready high). A further strobe, also one that
+                                            arrives while the last beat waits, is dropped,
+                                            sets ERROR[5] and consumes its symbol.
 Strobe in the first cycle after a core      Taken. No symbol is written yet, so it is an
 reset                                       underrun.
 Beat for an invalid or already closed user  Accepted and discarded, ERROR[3], beats discarded
