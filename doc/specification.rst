@@ -338,7 +338,8 @@ index order, and each gets the next free word in every half it occupies. A
 region is ceil(N_SD / 16) words for sizes up to 996 and 123 words for the
 common region of two 996-tone subblocks. A 4x996 RU, which cannot share the
 band with another RU, has base 0 in both halves. An entry whose region would
-pass word 127 of a half is made invalid and sets ERROR[6].
+pass word 127 of a half is made invalid, sets ERROR[6] and takes no words, so
+a later entry is laid out from the same free word.
 
 7 Write gather and bank schedule
 ================================
@@ -481,14 +482,17 @@ Symbols alternate between the two parities. Symbol control
 (``tmap_symbol_ctrl``) keeps the state of each parity: free, being written,
 written, or being read. Input symbols are numbered in the order of their
 first beats and strobes in their order of arrival. Strobe k belongs to input
-symbol k.
+symbol k. The first symbol after a core reset has parity 0, so STATUS[2]
+reads 0 if that symbol loads a commit.
 
 * The parser may start symbol n only when the lanes have released parity
   n mod 2. It then loads that parity's working copy (section 12) and writes.
 * When every valid user of the symbol has closed and every gather has written
   its words, the parity is marked written.
-* A strobe for a written symbol starts the read. After the last beat has been
-  sent, the parity is released.
+* A strobe for a written symbol starts the read. The symbol ends when its
+  last beat has been taken at m_axis (m_axis_tvalid and m_axis_tready high).
+  The parity is released earlier, when the walker has made the last read of
+  the symbol.
 
 8.2 Underrun
 ------------
@@ -498,22 +502,25 @@ zero symbol (4096 beats of zero with mask 0), symbol k is consumed, and
 ERROR[4] is set. A completion that arrives in the same cycle as the strobe is
 late. Symbol control keeps a count of consumed symbols whose input the parser
 must still discard. It is 8 bits wide and saturates, is incremented on every
-underrun and decremented when a dropped symbol's input ends. If the parser is
-writing symbol k when it underruns, it discards the rest of k. If it has not
-started k, it discards the whole of k when it arrives. A dropped symbol's
-parity is released without being marked written. Because the count numbers
-the symbols still to be dropped, a late word of a dropped symbol is never
-read as a later one, however far the lanes run ahead.
+underrun and decremented when a dropped symbol's input ends. More than 255
+consumed symbols waiting for their input is outside the range of the block,
+and strobes and symbols then stay mismatched until a core reset. If the
+parser is writing symbol k when it underruns, it discards the rest of k. If
+it has not started k, it discards the whole of k when it arrives. A dropped
+symbol's parity is released without being marked written. Because the count
+numbers the symbols still to be dropped, a late word of a dropped symbol is
+never read as a later one, however far the lanes run ahead.
 
 8.3 Strobe while busy
 ---------------------
 
 A strobe that arrives while a symbol is being sent is held, one deep, and is
-taken in the cycle after the last beat of the current symbol has been sent. A
-further strobe while one is held is dropped and sets ERROR[5]. A dropped
+taken in the cycle after the last beat of the current symbol has been taken
+at m_axis. A further strobe while one is held is dropped and sets ERROR[5],
+also one that arrives while the last beat waits for m_axis_tready. A dropped
 strobe consumes its symbol like an underrun but sends nothing, so the
 discard count is incremented and later strobes stay matched to their
-symbols.
+symbols within the range of section 8.2.
 
 9 Read lanes and latency
 ========================
@@ -556,18 +563,21 @@ Size   D_TM   N_SD / D_TM
 With eight data streams two lanes move a 320 MHz symbol of one 4x996 RU in
 15,856 cycles (3,920 data tones of four read cycles and 176 tones without a
 read) plus the pipeline, about 15,900 cycles against 20,060 for the shortest
-symbol. Four lanes would take about 8,200. In the ECO revision each forced
-cycle costs the lanes one cycle. The next symbol's 1,968 words (8 streams,
-2 halves, 123 words) are each refused in at most three cycles, and every
-forced cycle follows three refused cycles of its own, so such a symbol meets
-at most 1,968 forced cycles and takes at most 15,856 + 1,968 = 17,824 cycles
-plus the pipeline, within 20,060.
+symbol. In the ECO revision each forced cycle costs the lanes one cycle. The
+next symbol's 1,968 words (8 streams, 2 halves, 123 words) are each refused
+in at most three cycles, and every forced cycle follows three refused cycles
+of its own, so such a symbol meets at most 1,968 forced cycles and takes at
+most 15,856 + 1,968 = 17,824 cycles plus the pipeline, within 20,060.
 
-A tone with at most LANES read streams takes one walker cycle, but about 16
-cycles pass from its descriptor to its beat, and the packer holds 8 tones.
-Such tones therefore pass at about 7 in 16 cycles. With one stream every
-read of an RU also falls on one bank. A one-stream 4x996 RU takes about
-9,200 cycles at LANES = 2, within 20,060.
+The packer holds 8 tones, and about 16 cycles pass from a descriptor to its
+beat, so tones pass at about 7 in 16 cycles at most, whatever LANES is. A
+tone with at most LANES read streams takes one walker cycle and meets that
+bound. With one stream every read of an RU also falls on one bank. A
+one-stream 4x996 RU takes about 9,200 cycles at LANES = 2, within 20,060. An
+eight-stream tone at LANES = 4 takes two walker cycles and reaches its beat a
+cycle later, and such tones pass at about 6 in 16 cycles. The eight-stream
+4x996 symbol above then takes 10,785 cycles from strobe to last beat at
+LANES = 4 and at LANES = 6, although the lanes alone would need about 8,000.
 
 9.2 Lane pipeline
 -----------------
@@ -692,7 +702,8 @@ ERROR bit   Condition
             tone 4095 or leaves an 80 MHz subblock, or a 2x996 RU that leaves
             its half
 2           BCC with a size above 242, more than four streams or MCS above 9
-1           span overlaps the span of a valid entry of lower index
+1           span overlaps the span of a lower entry that is still valid after
+            this check
 6           region passes word 127 of a half (section 6)
 ==========  =================================================================
 
