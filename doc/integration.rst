@@ -97,10 +97,12 @@ run at 100 MHz.
 
 core_rst_n and cfg_rst_n are active low and asynchronous at the pins. Each
 passes a two-flop synchronizer inside the block, so the chip needs no reset
-synchronizer of its own. The paths from the reset pins to the first
-synchronizer flops are false paths, because the pins are asynchronous by
-design. The minimum low times and the behaviour of each reset alone are given
-in section 2.2 of the specification.
+synchronizer of its own. In both modes each reset pin has a zero input delay
+on its own clock and a maximum delay of 400 ps to the first synchronizer
+flop, counted without clock latency. Its hold check is removed, because the
+synchronizer may sample the pin at any time. The hand-off SDC carries the
+same constraints. The minimum low times and the behaviour of each reset alone
+are given in section 2.2 of the specification.
 
 The spatial mapper must discard a symbol that a core reset cuts off, because
 it ends without m_axis_tlast. After a core reset the encoder may go on
