@@ -65,8 +65,10 @@ synchronous, and the block times the paths between them as single-cycle paths
 at the core_clk period. The chip must therefore deliver both clocks from the
 divider with matched latency, so that the clock tree inside the block sees
 the same skew at its crossing registers as its own timing model assumes.
-The block assumes at most 10 ps between the arrival of the two clocks at its
-pins.
+The block is timed for at most 10 ps between the arrival of the two clocks
+at its pins, in either order. Both modes and the hand-off SDC add the 10 ps
+to the uncertainty of every path between the clocks, for setup and for hold
+(specification, section 14).
 
 Inside the block the two trees are balanced to each other. The table below
 gives each clock's insertion delay from its pin to the registers, as the

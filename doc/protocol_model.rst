@@ -22,7 +22,8 @@ four threads.
 =========================  ===========================  ==============  =======  ============================
 Run                        Switches                     States          Time     Result
 =========================  ===========================  ==============  =======  ============================
-ownership                  none                         12,661,632      85 s     no error
+ownership                  none                         16,339,936      132 s    no error
+ownership_one_drop         one drop per hold consumed   stops at error  < 1 s    counterexample, expected
 grant_base                 ECO off                      1,792           < 1 s    no error
 grant_eco                  ECO on, write bound of 3     2,164           < 1 s    no error
 grant_base_starve          ECO off, write bound on      stops at error  < 1 s    counterexample, expected
@@ -38,12 +39,13 @@ The ownership model (``model/ownership.m``) holds the messages between
 software, the parser, symbol control, the table and the walker: commit and
 its acknowledge, symbol open (the parser asks for a parity), load request and
 load done, go with its drop flag, word written, close (last word written),
-strobe, read go with its zero flag, read done (parity released), a core reset
-and a cfg reset. Each channel holds one message, and a message that its
-receiver does not expect in its state is an error. The model has two
-parities of two words each, symbol numbers modulo 4, an encoder that may lag
-the strobes by up to two symbols, one core reset, and any number of commits
-and cfg resets. Memory words keep their old contents across releases and
+strobe, read go with its zero flag, read done (parity released), last beat
+taken, a core reset and a cfg reset. Each channel holds one message, and a
+message that its receiver does not expect in its state is an error. The last
+beat follows the walker's last read, and its message may reach symbol
+control before or after read done. The model has two parities of two words
+each, symbol numbers modulo 4, at most two strobes waiting for their
+symbols' input, one core reset, and any number of commits and cfg resets. Memory words keep their old contents across releases and
 resets, so a stale word is visible to the checks.
 
 The following properties are checked.
@@ -103,15 +105,21 @@ stated in the specification.
 3. An underrun can consume a symbol while its table is loading. The load
    completes, ``wr_drop`` is set with ``wr_go``, and the parity is released
    at the close.
-4. A dropped strobe consumes its symbol in the cycle in which the held
-   strobe starts, so that symbols are consumed in strobe order. A written
-   symbol is released unread, a symbol being written is marked consumed, and
-   a symbol not yet started increments the discard count. Only one dropped
-   strobe is remembered while a strobe is held.
-5. The newest table copy is named by a pointer and a flag that says whether
+4. The strobes dropped while one is held are counted, and each consumes one
+   symbol in the cycle in which the held strobe starts, so that symbols are
+   consumed in strobe order. A written symbol is released unread, a symbol
+   being written is marked consumed, and a symbol not yet started increments
+   the discard count. Only the first dropped symbol can have started,
+   because the next shares its parity with the held one. With only the
+   first drop of a hold consumed, a later strobe reads an earlier symbol
+   (run ownership_one_drop).
+5. A symbol ends when the walker has made its last read and the last beat
+   has been taken at m_axis, and the held strobe is taken only then. The
+   parity is released at read done, which may come first.
+6. The newest table copy is named by a pointer and a flag that says whether
    both copies are equal. Version numbers of a few bits compared for
    equality would alias when several commits land in one parity.
-6. In the ECO's forced cycle no lane requests, so every waiting write wins
+7. In the ECO's forced cycle no lane requests, so every waiting write wins
    its bank and the hub refuses every pair from the count alone. A force per
    bank taken from the gather's request is refused by the model (next
    section). The stall count returns to zero after the forced cycle, which
@@ -155,9 +163,10 @@ The models leave out the following.
   are represented only by whether a copy holds the newest commit.
 * The gathers' pipeline. Words are written one at a time, and the close
   follows the last word.
-* Output backpressure, and the length of a symbol.
-* Saturation of the discard count and a third strobe while one is held and
-  one dropped. States past these limits are discarded by an assumption.
+* Output backpressure before the last beat, and the length of a symbol.
+* More than two strobes waiting for their symbols' input, and with it the
+  saturation of the discard and drop counts at 255. States past this bound
+  are discarded by an assumption.
 * More than one core reset in a run, the ERROR register and WSTALL.
 * In the grant model, banks and lanes beyond two, SRAM data and addresses,
   the gather's stall when its filling word is also full, and clock gating.

@@ -501,8 +501,9 @@ A strobe taken before its symbol is written is an underrun. The lanes send a
 zero symbol (4096 beats of zero with mask 0), symbol k is consumed, and
 ERROR[4] is set. A completion that arrives in the same cycle as the strobe is
 late. Symbol control keeps a count of consumed symbols whose input the parser
-must still discard. It is 8 bits wide and saturates, is incremented on every
-underrun and decremented when a dropped symbol's input ends. More than 255
+must still discard. It is 8 bits wide and saturates, is incremented for
+every symbol consumed before it is written, by an underrun or a dropped
+strobe, and decremented when a dropped symbol's input ends. More than 255
 consumed symbols waiting for their input is outside the range of the block,
 and strobes and symbols then stay mismatched until a core reset. If the
 parser is writing symbol k when it underruns, it discards the rest of k. If
@@ -517,10 +518,14 @@ never read as a later one, however far the lanes run ahead.
 A strobe that arrives while a symbol is being sent is held, one deep, and is
 taken in the cycle after the last beat of the current symbol has been taken
 at m_axis. A further strobe while one is held is dropped and sets ERROR[5],
-also one that arrives while the last beat waits for m_axis_tready. A dropped
-strobe consumes its symbol like an underrun but sends nothing, so the
-discard count is incremented and later strobes stay matched to their
-symbols within the range of section 8.2.
+also one that arrives while the last beat waits for m_axis_tready. Each
+dropped strobe consumes one symbol like an underrun but sends nothing. The
+symbols of the drops of one hold follow the held strobe's symbol in strobe
+order and are all consumed in the cycle in which the held strobe is taken.
+Each advances n and the pilot index (section 11), and each that is not yet
+written increments the discard count, so later strobes stay matched to their
+symbols within the range of section 8.2. The drops of one hold are counted
+to 255.
 
 9 Read lanes and latency
 ========================
@@ -655,8 +660,9 @@ gives -1), z is the pilot offset of the committed table (PILOT[6:0]), and Psi
 is given in section 4.2.
 
 The symbol number n is the number of strobes, taken or dropped, since the
-strobe of the first symbol that loaded the commit. That symbol has n = 0. An
-underrun and a dropped strobe advance n. Software commits once per PPDU, with
+strobe of the first symbol that loaded the commit. That symbol has n = 0,
+also when an underrun or a dropped strobe consumes it. An underrun and a
+dropped strobe advance n. Software commits once per PPDU, with
 z set for that PPDU.
 
 12 Allocation table and commit
@@ -948,100 +954,6 @@ The 768 spare cells take 84.9 um2, 1.0% of the placed cells and 0.7% of the
 cell area. They are not counted toward the block's size, and the layout
 report and the README give placed cells as functional and spare.
 
-13.7 Planned pilot-number fix
------------------------------
-
-The known weakness of section 17 is to be fixed after tapeout in metal, on
-one spare cluster. The fix is planned here and is not in the RTL.
-
-Symbol control counts n in two registers. next_symbol_n holds n mod 8 for
-the pattern Psi, and next_pilot holds (n + z) mod 127 for the polarity
-sequence. A strobe that starts a symbol copies both into rd_symbol_n and
-rd_pilot_index and advances them. The count restarts only on a strobe that
-finds its symbol written and the flag fresh of its parity set. fresh is
-loaded from load_commit when a symbol's table load ends and cleared when a
-read of that parity starts. When the first symbol of a PPDU is consumed by an
-underrun, its strobe finds it unwritten and the counters advance from the
-previous PPDU. The consumed symbol's load then sets fresh on a parity that is
-released unread, and the next symbol loads without a commit, so no later
-strobe restarts the count. The whole PPDU is then numbered on from the
-previous PPDU, with the previous PPDU's offset z. In a simulation with z = 5
-and then z = 40, the symbol after the consumed one went out with n = 3 and
-index 8 instead of n = 1 and index 41.
-
-The fix adds one condition and no register. restart holds in the cycle of
-wr_go (the cycle after a table load ends) when no strobe is taken, the parity
-just loaded is the next to be read, and fresh of the other parity is set.
-The counters are then loaded with n = 1 and pilot_step(pilot_base(z)) of the
-next read parity, whose working copy already holds the new z. In RTL it reads
-as follows.
-
-.. code-block:: systemverilog
-
-  assign restart        = wr_go && !take && (wr_parity == read_parity_next) && fresh[!read_parity_next];
-  assign start_base     = (read_ready && fresh[read_parity_next]) || restart;
-  assign start_symbol_n = start_base ? 3'd0 : next_symbol_n;
-  assign start_pilot    = start_base ? pilot_base(work_pilot_z[read_parity_next]) : next_pilot;
-
-  if (restart) begin
-    next_symbol_n_d = start_symbol_n + 3'd1;
-    next_pilot_d    = pilot_step(start_pilot);
-  end
-
-This covers a strobe that comes before the consumed symbol's table load and
-one that comes after the load but before the symbol is written. When two
-strobes or more are taken before the next symbol has loaded its table, n
-stays wrong, as now.
-
-In the netlist the counters already compute n + 1 and pilot_step of the
-restart values whenever a strobe is taken, so the fix forces the restart
-select and the counters' advance term high and their hold term low in the
-restart cycle. The registers of the symbol being sent load only when a
-strobe is taken and keep their value. The gates are listed below, with the
-nets of the synthesized netlist of the frozen RTL (64,750 cells), all in
-u_symbol_ctrl except _06986_ (wr_parity, inverted) and _06985_ (wr_go,
-inverted). U5's output is low in the restart cycle, and its input B stays on
-the cluster's tie net.
-
-====  =======  ===================================  ==========================================
-Gate  Cell     Inputs                               Output drives
-====  =======  ===================================  ==========================================
-U1    XOR2x1   _034_ (read_next[0] inverted),       U3 A
-               _06986_
-U2    AOI22x1  _060_, _058_, _061_, _059_           U3 B
-               (read parity and fresh[1:0])
-U3    NOR2x1   U1, U2                               U5 A1
-U4    NOR2x1   _06985_, _106_ (take)                U5 A2
-U5    AOI21x1  U3, U4, tie                          U6 B, U8 B, U10 B
-U6    NAND2x1  _080_, U5                            the 8 loads of _079_ (start select)
-U7    INVx1    U6                                   the 10 loads of _080_
-U8    NAND2x1  _190_, U5                            the load of _191_ (_707_ A2)
-U9    INVx1    U8                                   the 9 counter loads of _190_ (hold)
-U10   OAI21x1  _105_ (not take), _108_ (skip), U5   _581_ B, the load of _109_ (advance)
-====  =======  ===================================  ==========================================
-
-The fix moves 29 existing pins to new drivers and leaves the inverter _575_
-without a load. It takes every logic cell of one cluster (two NAND2, two
-NOR2, two INV, AOI21, OAI21, AOI22 and XOR2) and not its flop, so no scan
-chain changes. In the routed base of run r23 the cells that it connects lie in
-the hub around (165, 176) um, and cluster spare_14 at (168.6, 184.4) um is
-within 20 um of each of them, measured along x plus y. The one exception is
-the wr_go flop, which stands beside the parser 84 um away, so its wire to U4
-is the longest of the fix. Clusters spare_10 and spare_13 are the next, 20
-and 30 um from the centre of those cells. Repair renamed or removed four of
-the cells named above (_444_, _445_, _464_ and _492_) in the routed
-database, so the fix must find its nets there again.
-
-The fix was simulated on scratch copies with a bench run that consumes the
-first symbol of a PPDU by an underrun, in six rounds with z = 40, 126, 127, 0,
-91 and 125 and RUs of 26, 106, 242 and 996 tones. On the frozen RTL all 18
-checked symbols failed, with 272 beats that differ, every one a pilot. With
-the change every beat matched, and the other runs of the list passed. With
-two strobes before the input both fail, as stated above. The frozen netlist
-with U1 to U10 added was proved equivalent to the patched RTL. The timing of
-the fix was not checked. It adds up to two gate levels to the counters'
-select and hold inputs and none to their advance net.
-
 14 Clock plan
 =============
 
@@ -1050,6 +962,17 @@ the hub and the strips, and the cfg_clk tree the south strip. Their latency
 must match at the crossing registers in the south strip and the hub, within
 7 ps at either corner. Delay buffers at the cfg_clk root set the match, and
 one is taken out after global routing where the cfg_clk tree has become late.
+
+The two clocks may reach the block's pins up to 10 ps apart. Every path
+between them takes that allowance as inter-clock uncertainty on top of the
+capture clock's own, in both modes, for setup and for hold.
+
+======================  ==========  ==========
+Paths                   Setup       Hold
+======================  ==========  ==========
+core_clk to cfg_clk     50 ps       18 ps
+cfg_clk to core_clk     30 ps       18 ps
+======================  ==========  ==========
 
 The SRAM clocks, which pass the bank clock gate inside ``tmap_sram``, are
 clocked ahead of the channel registers to cut hold buffering at the SRAM
@@ -1156,15 +1079,19 @@ they required are part of this specification as follows.
   for at most three cycles.
 * Every symbol, a dropped one too, takes its parity and loads its table, so
   that the parser can find the end of the discarded input.
-* A dropped strobe consumes its symbol in the cycle in which the held strobe
-  starts. A symbol that is already written is released unread, and only a
-  symbol not yet written increments the discard count.
+* Each strobe dropped while one is held consumes one symbol, in strobe
+  order, in the cycle in which the held strobe starts. A symbol that is
+  already written is released unread, and only a symbol not yet written
+  increments the discard count.
+* A symbol ends when the walker has made its last read and its last beat
+  has been taken at m_axis. The parity is released at the walker's finish,
+  which may come first.
 * The newest working copy is named by a pointer and a both-copies-equal flag,
   not by a version counter, because a few-bit counter can alias.
 
-One weakness is known and not handled. If the first symbol of a PPDU is
-consumed by an underrun, the model restarts the pilot symbol number at 0 on
-the next symbol instead of 1. The RTL does worse, because the restart
-depends on a strobe that finds its symbol written. It does not restart the
-count for that PPDU at all, which keeps numbering from the previous PPDU with
-the previous offset z. Section 13.7 gives the planned fix.
+The models do not hold the pilot numbering. Symbol control restarts n and
+the pilot index (section 11) at the strobe of the symbol that loaded the
+commit, whether that strobe reads, consumes or drops it. When the symbol is
+consumed before its table load ends, the restart comes at the end of the
+load, from the count of consumed symbols still to be discarded, which is
+the number of strobes since its own.
