@@ -132,8 +132,10 @@ counted from the end of the core reset, and strobe k sends input symbol k
 (section 8 of the specification). A strobe for a symbol that is not yet
 written gives a zero symbol and ERROR[4]. A strobe while a symbol is being
 sent is held, one deep, until the last beat of that symbol has been taken at
-m_axis. A further strobe while one is held is dropped and sets ERROR[5]. A
-strobe during a core reset is ignored.
+m_axis. A further strobe while one is held is dropped and sets ERROR[5].
+Each dropped strobe consumes its own symbol, which is never sent, so the
+symbols after the held one are consumed in strobe order however many
+strobes one hold drops. A strobe during a core reset is ignored.
 
 Strobes stay matched to symbols while at most 255 consumed symbols (underruns
 and dropped strobes) wait for their input. More is outside the range of the
