@@ -67,6 +67,7 @@ module tmap_symbol_ctrl (
   logic        strobe_q;
   logic        strobe_held;
   logic [7:0]  drops;
+  logic        load_waiting;
   logic [2:0]  next_symbol_n;
   logic [6:0]  next_pilot;
 
@@ -93,13 +94,13 @@ module tmap_symbol_ctrl (
   logic        send_busy_d;
   logic        strobe_held_d;
   logic [7:0]  drops_d;
+  logic        load_waiting_d;
   logic [2:0]  next_symbol_n_d;
   logic [6:0]  next_pilot_d;
 
   logic        take_held;
   logic        take_new;
   logic        take;
-  logic        skip;
   logic        read_parity_next;
   logic        skip_parity;
   logic        read_ready;
@@ -113,7 +114,14 @@ module tmap_symbol_ctrl (
   logic [2:0]  start_symbol_n;
   logic [6:0]  start_pilot;
   logic [1:0]  skip_symbol;
-  logic [8:0]  consumed_count;
+  logic        held_drops;
+  logic [8:0]  take_discard_step;
+  logic [7:0]  take_discard;
+  logic [1:0]  take_read_next;
+  logic [2:0]  take_symbol_n;
+  logic [6:0]  take_pilot;
+  logic [6:0]  restart_pilot;
+  logic        load_event;
   logic        dropped;
   logic        go;
   logic        go_drop;
@@ -127,15 +135,20 @@ module tmap_symbol_ctrl (
     pilot_base = (offset == 7'd127) ? 7'd0 : offset;
   endfunction
 
-  function automatic logic [6:0] pilot_advance(input logic [6:0] index, input logic [8:0] count);
-    logic [9:0] sum;
-    sum = {3'd0, index} + {1'd0, count};
-    for (int i = 0; i < 3; i++) begin
-      if (sum >= 10'd127) begin
-        sum = sum - 10'd127;
-      end
+  function automatic logic [6:0] pilot_add(input logic [6:0] index, input logic [6:0] step);
+    logic [7:0] sum;
+    sum = {1'b0, index} + {1'b0, step};
+    pilot_add = (sum >= 8'd127) ? 7'(sum - 8'd127) : sum[6:0];
+  endfunction
+
+  function automatic logic [6:0] modulo_127(input logic [8:0] count);
+    if (count >= 9'd254) begin
+      modulo_127 = 7'(count - 9'd254);
+    end else if (count >= 9'd127) begin
+      modulo_127 = 7'(count - 9'd127);
+    end else begin
+      modulo_127 = count[6:0];
     end
-    pilot_advance = sum[6:0];
   endfunction
 
   function automatic logic [7:0] discard_add(input logic [7:0] count, input logic [8:0] step);
@@ -159,7 +172,6 @@ module tmap_symbol_ctrl (
   assign take_held      = !read_continues && strobe_held;
   assign take_new       = !read_continues && !strobe_held && strobe_q;
   assign take           = take_held || take_new;
-  assign skip           = take_held && (drops != 8'd0);
 
   assign read_parity_next         = read_next[0];
   assign read_ready     = (owner[read_parity_next] == OWNER_WRITTEN) && (sequence_bit[read_parity_next] == read_next[1]);
@@ -171,7 +183,6 @@ module tmap_symbol_ctrl (
   assign skip_writing   = (owner_released[skip_parity] == OWNER_WRITING) && (sequence_bit[skip_parity] == skip_symbol[1]);
 
   assign skip_fresh     = (skip_ready || skip_writing) && fresh[skip_parity];
-  assign consumed_count = {1'b0, drops} + 9'd1;
 
   // A symbol that loaded a commit restarts the numbering at its own strobe,
   // whether that strobe reads it, consumes it or drops it.
@@ -180,6 +191,23 @@ module tmap_symbol_ctrl (
   assign start_fresh    = (read_ready || read_writing) && fresh[read_parity_next];
   assign start_symbol_n = start_fresh ? 3'd0 : next_symbol_n;
   assign start_pilot    = start_fresh ? pilot_base(work_pilot_z[read_parity_next]) : next_pilot;
+
+  // The state after a take comes from registers alone, so that the take,
+  // which arrives late from the port, only selects it. Drops are only ever
+  // counted behind a held strobe.
+  assign held_drops        = drops != 8'd0;
+  assign take_discard_step = {8'd0, !read_ready} + (held_drops ? {1'b0, drops} - {8'd0, skip_ready} : 9'd0);
+  assign take_discard      = discard_add(discard, take_discard_step);
+  assign take_read_next    = read_next + 2'd1 + drops[1:0];
+  assign take_symbol_n     = (held_drops && skip_fresh) ? drops[2:0] : start_symbol_n + 3'd1 + drops[2:0];
+  assign take_pilot        = (held_drops && skip_fresh)
+                           ? pilot_add(pilot_base(work_pilot_z[skip_parity]), modulo_127({1'b0, drops}))
+                           : pilot_add(start_pilot, modulo_127({1'b0, drops} + 9'd1));
+
+  // A load that ends in the cycle of a take is finished in the next cycle,
+  // when the discard count holds every symbol that the take consumed.
+  assign load_event    = (write_state == WRITE_LOAD) && (load_done || load_waiting);
+  assign restart_pilot = pilot_add(pilot_base(work_pilot_z[wr_parity]), modulo_127({1'b0, discard}));
 
   assign reserve_parity = write_next[0];
 
@@ -197,6 +225,7 @@ module tmap_symbol_ctrl (
     send_busy_d     = send_busy && !last_taken;
     strobe_held_d   = strobe_held;
     drops_d         = drops;
+    load_waiting_d  = load_waiting;
     next_symbol_n_d = next_symbol_n;
     next_pilot_d    = next_pilot;
     dropped         = 1'b0;
@@ -207,11 +236,8 @@ module tmap_symbol_ctrl (
     if (take) begin
       if (read_ready) begin
         owner_next[read_parity_next] = OWNER_READING;
-      end else begin
-        if (read_writing) begin
-          consumed_d[read_parity_next] = 1'b1;
-        end
-        discard_d = discard_add(discard_d, 9'd1);
+      end else if (read_writing) begin
+        consumed_d[read_parity_next] = 1'b1;
       end
       if (read_ready || read_writing) begin
         fresh_d[read_parity_next] = 1'b0;
@@ -219,37 +245,26 @@ module tmap_symbol_ctrl (
       read_busy_d     = 1'b1;
       read_data_d     = read_ready;
       send_busy_d     = 1'b1;
-      read_next_d     = read_next + 2'd1;
-      next_symbol_n_d = start_symbol_n + 3'd1;
-      next_pilot_d    = pilot_step(start_pilot);
+      discard_d       = take_discard;
+      read_next_d     = take_read_next;
+      next_symbol_n_d = take_symbol_n;
+      next_pilot_d    = take_pilot;
       strobe_held_d   = 1'b0;
+      drops_d         = 8'd0;
     end
 
     // The strobes dropped during the hold consume the symbols right after the
     // held one, in the cycle in which it starts. Only the first of them can
     // have begun, because the second shares its parity with the held symbol.
-    if (skip) begin
+    if (take && held_drops) begin
       if (skip_ready) begin
         owner_next[skip_parity] = OWNER_FREE;
-        discard_d = discard_add(discard_d, {1'b0, drops} - 9'd1);
-      end else begin
-        if (skip_writing) begin
-          consumed_d[skip_parity] = 1'b1;
-        end
-        discard_d = discard_add(discard_d, {1'b0, drops});
+      end else if (skip_writing) begin
+        consumed_d[skip_parity] = 1'b1;
       end
       if (skip_ready || skip_writing) begin
         fresh_d[skip_parity] = 1'b0;
       end
-      read_next_d = read_next + 2'd1 + drops[1:0];
-      if (skip_fresh) begin
-        next_symbol_n_d = drops[2:0];
-        next_pilot_d    = pilot_advance(pilot_base(work_pilot_z[skip_parity]), {1'b0, drops});
-      end else begin
-        next_symbol_n_d = start_symbol_n + consumed_count[2:0];
-        next_pilot_d    = pilot_advance(start_pilot, consumed_count);
-      end
-      drops_d = 8'd0;
     end
 
     // strobe while busy
@@ -294,15 +309,19 @@ module tmap_symbol_ctrl (
     // A consumed symbol that loads a commit was the first of its PPDU. The
     // strobes since its own are the consumed symbols still to be discarded,
     // itself included, so the numbering restarts from that count.
-    if ((write_state == WRITE_LOAD) && load_done) begin
+    if (load_event && take) begin
+      load_waiting_d = 1'b1;
+    end
+    if (load_event && !take) begin
       go                 = 1'b1;
-      go_drop            = consumed_d[wr_parity];
-      fresh_d[wr_parity] = load_commit && !consumed_d[wr_parity];
-      if (load_commit && consumed_d[wr_parity]) begin
-        next_symbol_n_d = discard_d[2:0];
-        next_pilot_d    = pilot_advance(pilot_base(work_pilot_z[wr_parity]), {1'b0, discard_d});
+      go_drop            = consumed[wr_parity];
+      fresh_d[wr_parity] = load_commit && !consumed[wr_parity];
+      if (load_commit && consumed[wr_parity]) begin
+        next_symbol_n_d = discard[2:0];
+        next_pilot_d    = restart_pilot;
       end
-      write_state_d      = WRITE_ACTIVE;
+      load_waiting_d = 1'b0;
+      write_state_d  = WRITE_ACTIVE;
     end
   end
 
@@ -328,6 +347,7 @@ module tmap_symbol_ctrl (
       strobe_q      <= 1'b0;
       strobe_held   <= 1'b0;
       drops         <= '0;
+      load_waiting  <= 1'b0;
       next_symbol_n <= '0;
       next_pilot    <= '0;
     end else begin
@@ -345,6 +365,7 @@ module tmap_symbol_ctrl (
       strobe_q      <= sym_strobe;
       strobe_held   <= strobe_held_d;
       drops         <= drops_d;
+      load_waiting  <= load_waiting_d;
       next_symbol_n <= next_symbol_n_d;
       next_pilot    <= next_pilot_d;
     end
