@@ -29,7 +29,7 @@ ROUTE_DIR  = build/route
 FINAL_DIR  = build/final
 CLEAN_DIRS = $(SYNTH_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
 
-FLOW_FILES = flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
+FLOW_FILES = flow/settings.tcl flow/setup.tcl flow/eco_headroom.tcl $(FUNC_SDC)
 
 .PHONY: synth floorplan place picture clean FORCE
 .DELETE_ON_ERROR:

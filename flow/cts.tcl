@@ -87,6 +87,7 @@ set cfg_delay_cells [balance_cfg_tree -placement]
 
 # The port budgets take their reference pins from the finished trees.
 read_sdc $::env(FUNC_SDC)
+source flow/eco_headroom.tcl
 estimate_parasitics -placement
 detailed_placement
 

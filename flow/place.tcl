@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/setup.tcl
+source flow/eco_headroom.tcl
 
 set out_dir [file dirname $::env(LAYOUT_OUT)]
 set block   [ord::get_db_block]

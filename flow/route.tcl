@@ -10,6 +10,7 @@ set dbu     [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+source flow/eco_headroom.tcl
 
 # ==============================================================================
 # Global routing
