@@ -59,15 +59,15 @@
     "plusargs": [
       "+test=workload",
       "+test=sizes",
-      "+test=random_alloc +seeds=1,38,101",
-      "+test=random_alloc +seeds=2,102,103",
+      "+test=random_alloc +seeds=1,38,101,2,102,103",
       "+test=backpressure",
-      "+test=resets",
-      "+test=table",
+      "+test=resets,registers",
+      "+test=table,boundary",
       "+test=underrun",
       "+test=review",
-      "+test=registers",
-      "+test=boundary"
+      "+test=strobe_drops",
+      "+test=last_beat",
+      "+test=ppdu_restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,11 +2,11 @@ diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -67,7 +67,8 @@
-       "+test=underrun",
        "+test=review",
-       "+test=registers",
--      "+test=boundary"
-+      "+test=boundary",
+       "+test=strobe_drops",
+       "+test=last_beat",
+-      "+test=ppdu_restart"
++      "+test=ppdu_restart",
 +      "+test=no_pause"
      ]
    },
@@ -141,7 +141,7 @@ diff -ruN a/tb/tmap_tb.sv b/tb/tmap_tb.sv
    task automatic write_expect(bit [11:0] address, bit [31:0] data, bit [1:0] expected);
      bit [1:0] resp;
      axil_write(address, data, resp);
-@@ -876,6 +952,68 @@
+@@ -910,6 +986,68 @@
    endtask
  
    // ===========================================================================
@@ -210,11 +210,11 @@ diff -ruN a/tb/tmap_tb.sv b/tb/tmap_tb.sv
    // Test: sizes
    // ===========================================================================
  
-@@ -2024,6 +2162,7 @@
-         "registers":    test_registers();
-         "boundary":     test_boundary();
-         "first_underrun": test_first_underrun();
+@@ -2370,6 +2508,7 @@
+         "strobe_drops": test_strobe_drops();
+         "last_beat":    test_last_beat();
+         "ppdu_restart": test_ppdu_restart();
 +        "no_pause":     test_no_pause();
-         default:        fail($sformatf("unknown test %s", test_name));
+         default:        fail($sformatf("unknown test %s", tests[t]));
        endcase
  

@@ -19,7 +19,7 @@ module tmap_tb;
   localparam int PRINT_LIMIT    = 8;
 
   string  test_name;
-  int     first_kinds [$] = '{0, 1};
+  string  tests [$];
   int     seed;
   int     seeds [$];
   int     half_ps;
@@ -429,6 +429,7 @@ module tmap_tb;
   // ===========================================================================
 
   input_symbol input_queue [$];
+  int          input_wait_limit   = 0;
   int          source_taken       = 0;
   int          source_gap_percent = 0;
   int          source_gap_long    = 0;
@@ -579,9 +580,15 @@ module tmap_tb;
   endtask
 
   // output ready with random gaps and long stalls, then the beat of this cycle
-  int stall_left = 0;
+  int stall_left   = 0;
+  int stall_tone   = -1;
+  int stall_length = 0;
 
   always @(negedge core_clk) begin
+    if (stall_tone >= 0 && m_axis_tvalid === 1'b1 && int'(m_axis_tuser[11:0]) == stall_tone) begin
+      stall_left = stall_length;
+      stall_tone = -1;
+    end
     if (stall_left > 0) begin
       stall_left--;
       m_axis_tready = 1'b0;
@@ -638,7 +645,7 @@ module tmap_tb;
     start = core_cycle;
     while (!symbol.done) begin
       @(negedge core_clk);
-      if (core_cycle - start > watchdog_cycles) begin
+      if (core_cycle - start > (input_wait_limit > 0 ? input_wait_limit : watchdog_cycles)) begin
         fail($sformatf("input symbol %0d was never taken", symbol.index));
         return;
       end
@@ -678,6 +685,33 @@ module tmap_tb;
     @(negedge core_clk);
     sym_strobe = 1'b0;
   endtask
+
+  // m_axis_tready falls in the first cycle in which the beat of the tone is
+  // valid, and stays low for the given number of cycles
+  task automatic stall_at_tone(int tone, int cycles);
+    longint start;
+    stall_length = cycles;
+    stall_tone   = tone;
+    start        = core_cycle;
+    while (stall_tone >= 0) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 4 * TONES) begin
+        fail($sformatf("no beat of tone %0d came to stall", tone));
+        stall_tone = -1;
+      end
+    end
+  endtask
+
+  // the output stops at the beat of the tone until it is released
+  function automatic void hold_at_tone(int tone);
+    stall_length = 1 << 30;
+    stall_tone   = tone;
+  endfunction
+
+  function automatic void release_output();
+    stall_tone = -1;
+    stall_left = 0;
+  endfunction
 
   // strobe for the next symbol, which gives a zero symbol on an underrun
   task automatic strobe_next(bit underrun = 0);
@@ -1607,63 +1641,369 @@ module tmap_tb;
   endtask
 
   // ===========================================================================
-  // Test: first symbol of a PPDU consumed by an underrun
+  // Test: strobes dropped during one hold
   // ===========================================================================
 
-  // The first symbol of PPDU B takes the commit, but its strobe comes before
-  // its input (kind 0) or while its input is written after the table load
-  // (kind 1). Kind 2 takes two strobes before the input arrives. At the gap
-  // of kind 1 the input lasts about 1,300 cycles, and a table load with a
-  // commit ends within 300 cycles of the first beat.
-  task automatic test_first_underrun();
-    int          offsets [6] = '{40, 126, 127, 0, 91, 125};
-    table_t      value;
-    input_symbol first;
-    input_symbol last;
+  localparam int DROPS_BEHIND_ZERO = 0;
+  localparam int DROPS_WRITTEN     = 1;
+  localparam int DROPS_BEHIND_DATA = 2;
+
+  // Every strobe after the held one is dropped and consumes its own symbol,
+  // so the strobe after the hold sends the next symbol. The held strobe waits
+  // behind a zero symbol and finds its symbol missing (DROPS_BEHIND_ZERO) or
+  // written, with the first dropped symbol written too (DROPS_WRITTEN), or it
+  // waits behind a data symbol (DROPS_BEHIND_DATA). Each case starts from a
+  // core reset, so a case that goes wrong leaves the next one in step.
+  task automatic drops_case(string label, int kind, int drops, table_t value);
+    input_symbol leading;
+    input_symbol held;
+    input_symbol first_dropped;
+
+    core_reset(4);
+    settle();
+    load_table(value, 17);
+    play({label, ": first"}, 1);
+    wait_output();
+
+    // an underrun, or a written symbol that is sent
+    if (kind != DROPS_BEHIND_DATA)
+      strobe_next(1);
+    if (kind == DROPS_WRITTEN)
+      hold_at_tone(TONES - 200);
+    if (kind == DROPS_BEHIND_DATA)
+      leading = book.make_symbol({label, ": sent"});
+    else
+      leading = book.make_symbol({label, ": consumed by an underrun"});
+    held          = book.make_symbol({label, ": held"});
+    first_dropped = book.make_symbol({label, ": first dropped"});
+    if (kind != DROPS_BEHIND_ZERO) begin
+      queue_symbol(leading);
+      queue_symbol(held);
+    end
+    if (kind == DROPS_WRITTEN)
+      queue_symbol(first_dropped);
+    if (kind == DROPS_BEHIND_DATA) begin
+      wait_input(held);
+      strobe_next();
+    end
+
+    // the held strobe and the dropped ones
+    while (current == null)
+      @(negedge core_clk);
+    wait_cycles(10);
+    strobe_next(kind == DROPS_BEHIND_ZERO);
+    for (int d = 0; d < drops; d++) begin
+      wait_cycles(10);
+      strobe_dropped();
+    end
+
+    // the zero symbol waits near its end until the first dropped symbol is written
+    if (kind == DROPS_WRITTEN) begin
+      wait_input(first_dropped);
+      release_output();
+    end
+    wait_output();
+
+    // inputs of the consumed symbols, then two symbols after the hold
+    if (kind == DROPS_BEHIND_ZERO) begin
+      queue_symbol(leading);
+      queue_symbol(held);
+    end
+    if (kind != DROPS_WRITTEN)
+      queue_symbol(first_dropped);
+    while (book.input_count < book.strobe_count)
+      queue_symbol(book.make_symbol({label, ": consumed"}));
+    play({label, ": after the hold"}, 2);
+    wait_output();
+    check_errors({"ERROR after ", label});
+    clear_errors();
+    check_symbol_count({"STATUS symbol count after ", label});
+  endtask
+
+  task automatic test_strobe_drops();
+    string  labels [6] = '{"two drops behind a zero symbol", "three drops behind a zero symbol",
+                           "six drops behind a zero symbol", "two drops, the first one written",
+                           "five drops, the first one written", "four drops behind a data symbol"};
+    int     kinds  [6] = '{DROPS_BEHIND_ZERO, DROPS_BEHIND_ZERO, DROPS_BEHIND_ZERO, DROPS_WRITTEN,
+                           DROPS_WRITTEN, DROPS_BEHIND_DATA};
+    int     drops  [6] = '{2, 3, 6, 2, 5, 4};
+    table_t value;
 
     value    = book.empty_table();
-    value[0] = book.make_entry(0, 0, 0, 1, 5);
-    value[1] = book.make_entry(3, 1, 3, 2, 300);
-    value[2] = book.make_entry(5, 1, 11, 2, 1024 + 12);
-    value[3] = book.make_entry(2, 0, 4, 1, 700);
-    for (int round = 0; round < 6; round++) begin
-      int kind;
-      kind = first_kinds[round % first_kinds.size()];
-      load_table(value, 5 + round);
-      play($sformatf("PPDU A round %0d", round), 2 + round % 2);
-      wait_output();
+    value[9] = book.make_entry(0, 1, 0, 1, 3333);
+    value[2] = book.make_entry(3, 1, 7, 2, 100, 555);
+    input_wait_limit = 20000;
+    foreach (kinds[c])
+      drops_case(labels[c], kinds[c], drops[c], value);
+    input_wait_limit = 0;
+  endtask
 
-      load_table(value, offsets[round]);
-      if (kind == 1) begin
-        source_gap_percent = 90;
-        first = book.make_symbol($sformatf("PPDU B first, cut, round %0d", round));
-        queue_symbol(first);
-        while (!first.started)
-          @(negedge core_clk);
-        wait_cycles(600);
+  // ===========================================================================
+  // Test: end of a symbol at its last beat
+  // ===========================================================================
+
+  // STATUS counts the symbol only once its last beat has been taken, and
+  // m_axis_tready stalls from the given number of beats before the last.
+  task automatic count_at_last_beat(int ahead);
+    string       label;
+    input_symbol symbol;
+
+    label  = $sformatf("stall %0d beats before the last", ahead);
+    symbol = book.make_symbol(label);
+    queue_symbol(symbol);
+    wait_input(symbol);
+    wait_output();
+    strobe_next();
+    while (current == null)
+      @(negedge core_clk);
+    stall_at_tone(TONES - 1 - ahead, 600);
+    wait_cycles(20);
+    check_symbol_count({label, ": STATUS symbol count in the stall"});
+    wait_output();
+    check_symbol_count({label, ": STATUS symbol count after the stall"});
+  endtask
+
+  // A strobe held behind a symbol is taken only after the symbol's last beat
+  // has been taken. Its own symbol is written during the stall or later.
+  task automatic held_at_last_beat(int ahead, bit written);
+    string          label;
+    input_symbol    sent;
+    input_symbol    held;
+    expected_symbol sent_out;
+    expected_symbol held_out;
+
+    if (written)
+      label = $sformatf("stall %0d beats before the last, held symbol written in the stall", ahead);
+    else
+      label = $sformatf("stall %0d beats before the last, held symbol late", ahead);
+    sent = book.make_symbol({label, ": sent"});
+    queue_symbol(sent);
+    wait_input(sent);
+    wait_output();
+    strobe_next();
+    sent_out = expected_queue[$];
+    while (current == null)
+      @(negedge core_clk);
+    held = book.make_symbol({label, ": held"});
+    wait_cycles(100);
+    strobe_next(!written);
+    held_out = expected_queue[$];
+
+    stall_at_tone(TONES - 1 - ahead, 800);
+    if (written)
+      queue_symbol(held);
+    wait_cycles(400);
+    read_expect(REG_ERROR, 32'h10, 32'h0, {label, ": ERROR[4] in the stall"});
+    check_symbol_count({label, ": STATUS symbol count in the stall"});
+    wait_output();
+    if (held_out.first_cycle - sent_out.last_cycle > 32)
+      fail($sformatf("%s: the held strobe's symbol began %0d cycles after the last beat", label,
+                     held_out.first_cycle - sent_out.last_cycle));
+
+    // a late symbol was consumed by the held strobe and is discarded
+    if (!written) begin
+      queue_symbol(held);
+      wait_input(held, 8);
+    end
+    check_errors({"ERROR after ", label});
+    clear_errors();
+    check_symbol_count({"STATUS symbol count after ", label});
+  endtask
+
+  task automatic test_last_beat();
+    int     count_stalls [5] = '{0, 2, 6, 8, 12};
+    int     held_stalls  [6] = '{1, 2, 4, 5, 7, 10};
+    table_t value;
+
+    value    = book.empty_table();
+    value[4] = book.make_entry(0, 1, 1, 1, 4000);
+    load_table(value, 0);
+    foreach (count_stalls[k])
+      count_at_last_beat(count_stalls[k]);
+
+    value    = book.empty_table();
+    value[2] = book.make_entry(0, 1, 5, 1, 700);
+    load_table(value, 0);
+    play("before the held strobes", 1);
+    wait_output();
+    for (int k = 0; k < 2 * $size(held_stalls); k++)
+      held_at_last_beat(held_stalls[k / 2], k % 2 == 1);
+  endtask
+
+  // ===========================================================================
+  // Test: pilot numbering of a PPDU whose first symbol is consumed
+  // ===========================================================================
+
+  localparam int FIRST_BEFORE_LOAD      = 0;
+  localparam int FIRST_DURING_LOAD      = 1;
+  localparam int FIRST_WHILE_WRITTEN    = 2;
+  localparam int FIRST_DROPPED_LATE     = 3;
+  localparam int FIRST_DROPPED_WRITTEN  = 4;
+  localparam int FIRST_TWO_UNDERRUNS    = 5;
+  localparam int FIRST_HELD_AND_DROPPED = 6;
+
+  // PPDU A is sent with one table, then PPDU B is committed with another
+  // scale and offset. The first symbol of PPDU B takes the commit but is
+  // consumed by an underrun or a dropped strobe, so the pilots of PPDU B
+  // count n from that symbol's strobe.
+  task automatic restart_case(string label, int kind, table_t value, table_t newer,
+                              int first_z, int next_z, int count_a, int count_b);
+    input_symbol symbols [$];
+
+    load_table(value, first_z);
+    if (kind == FIRST_DROPPED_LATE) begin
+      for (int k = 0; k < count_a; k++) begin
+        symbols.push_back(book.make_symbol({label, ": PPDU A"}));
+        queue_symbol(symbols[k]);
+      end
+      wait_input(symbols[count_a - 1]);
+    end else begin
+      play({label, ": PPDU A"}, count_a);
+      wait_output();
+    end
+
+    // An underrun consumes the last symbol of PPDU A, and the strobe held
+    // behind it takes the next one. The strobe dropped behind that takes
+    // the first of PPDU B, which is written before the zero symbol ends.
+    if (kind == FIRST_DROPPED_WRITTEN) begin
+      strobe_next(1);
+      hold_at_tone(TONES - 200);
+      queue_symbol(book.make_symbol({label, ": PPDU A last, consumed"}));
+      symbols.push_back(book.make_symbol({label, ": PPDU A held"}));
+      queue_symbol(symbols[0]);
+      wait_cycles(10);
+      strobe_next();
+      wait_cycles(10);
+      strobe_dropped();
+      wait_input(symbols[0]);
+    end
+
+    load_table(newer, next_z);
+
+    case (kind)
+      FIRST_BEFORE_LOAD: begin
         strobe_next(1);
-        wait_input(first);
+        wait_cycles(20);
+      end
+
+      // A commit load lasts 235 cycles from the first beat. With 90% gaps
+      // the 996-tone user's input lasts about 1,300 cycles.
+      FIRST_DURING_LOAD, FIRST_WHILE_WRITTEN: begin
+        if (kind == FIRST_WHILE_WRITTEN)
+          source_gap_percent = 90;
+        symbols.push_back(book.make_symbol({label, ": PPDU B first, consumed"}));
+        queue_symbol(symbols[0]);
+        while (!symbols[0].started)
+          @(negedge core_clk);
+        wait_cycles(kind == FIRST_WHILE_WRITTEN ? 600 : 60);
+        strobe_next(1);
+        wait_input(symbols[0], 8);
         source_gap_percent = 0;
+      end
+
+      // PPDU A is written, and the strobe dropped behind the held one takes
+      // PPDU B's first symbol before it is written. PPDU B's input is queued
+      // at once, so a symbol's table load starts only once the symbol two
+      // before it has been sent, and each strobe waits for that load.
+      FIRST_DROPPED_LATE: begin
+        for (int k = 0; k <= count_b; k++) begin
+          symbols.push_back(book.make_symbol({label, ": PPDU B"}));
+          queue_symbol(symbols[count_a + k]);
+        end
+        for (int k = 0; k < count_a + count_b; k++) begin
+          if (k >= count_a)
+            wait_input(symbols[k + 1]);
+          if (k == count_a - 1) begin
+            while (current == null)
+              @(negedge core_clk);
+            wait_cycles(10);
+          end else begin
+            wait_output();
+          end
+          if (k >= count_a)
+            wait_cycles(LOAD_CYCLES + WRITTEN_MARGIN + symbols[k + 1].parse_cycles);
+          strobe_next();
+          if (k == count_a - 1) begin
+            wait_cycles(10);
+            strobe_dropped();
+          end
+        end
+      end
+
+      FIRST_DROPPED_WRITTEN: begin
+        symbols.push_back(book.make_symbol({label, ": PPDU B first, dropped"}));
+        queue_symbol(symbols[1]);
+        wait_input(symbols[1]);
+        release_output();
         wait_output();
-      end else begin
-        repeat (kind == 2 ? 2 : 1) begin
+      end
+
+      FIRST_TWO_UNDERRUNS: begin
+        for (int k = 0; k < 2; k++) begin
           strobe_next(1);
           wait_output();
         end
-        first = book.make_symbol($sformatf("PPDU B first, consumed, round %0d", round));
-        queue_symbol(first);
-        last = first;
-        if (kind == 2) begin
-          last = book.make_symbol($sformatf("PPDU B second, consumed, round %0d", round));
-          queue_symbol(last);
-        end
-        wait_input(last);
       end
-      play($sformatf("PPDU B after its first symbol, round %0d", round), 3);
-      wait_output();
-      check_errors("ERROR[4] after the first-symbol underrun");
-      clear_errors();
-    end
+
+      default: begin
+        strobe_next(1);
+        wait_cycles(10);
+        strobe_next(1);
+        wait_cycles(10);
+        strobe_dropped();
+        wait_output();
+      end
+    endcase
+
+    while (book.input_count < book.strobe_count)
+      queue_symbol(book.make_symbol({label, ": PPDU B, consumed"}));
+    if (kind != FIRST_DROPPED_LATE)
+      play({label, ": PPDU B"}, count_b);
+    wait_output();
+    read_expect(REG_STATUS, 32'h1, 32'h0, {label, ": STATUS[0] after the load"});
+    check_errors({"ERROR after ", label});
+    clear_errors();
+  endtask
+
+  task automatic test_ppdu_restart();
+    string  labels   [7] = '{"underrun before the load", "dropped strobe, late symbol",
+                             "underrun during the load", "underrun while written",
+                             "dropped strobe, written symbol", "two underruns before the load",
+                             "held and dropped strobes before the load"};
+    int     kinds    [7] = '{FIRST_BEFORE_LOAD, FIRST_DROPPED_LATE, FIRST_DURING_LOAD, FIRST_WHILE_WRITTEN,
+                             FIRST_DROPPED_WRITTEN, FIRST_TWO_UNDERRUNS, FIRST_HELD_AND_DROPPED};
+    int     table_of [7] = '{0, 1, 2, 2, 2, 2, 2};
+    int     first_z  [7] = '{5, 9, 6, 7, 8, 9, 10};
+    int     next_z   [7] = '{40, 100, 126, 127, 0, 91, 125};
+    int     count_a  [7] = '{4, 2, 1, 2, 1, 2, 1};
+    int     count_b  [7] = '{3, 3, 2, 2, 2, 2, 2};
+    table_t values   [3];
+    table_t newer    [3];
+
+    values[0]    = book.empty_table();
+    values[0][0] = book.make_entry(0, 1, 1, 1, 100);
+    values[0][1] = book.make_entry(3, 1, 3, 2, 1030);
+    newer[0]     = values[0];
+    newer[0][1].scale = 3000;
+
+    values[1]    = book.empty_table();
+    values[1][3] = book.make_entry(0, 1, 1, 1, 600);
+    values[1][4] = book.make_entry(2, 1, 3, 2, 3000);
+    newer[1]     = values[1];
+    newer[1][4].scale = 17;
+
+    // offsets that wrap the pilot index
+    values[2]    = book.empty_table();
+    values[2][0] = book.make_entry(0, 0, 0, 1, 5);
+    values[2][1] = book.make_entry(3, 1, 3, 2, 300);
+    values[2][2] = book.make_entry(5, 1, 11, 2, 1024 + 12);
+    values[2][3] = book.make_entry(2, 0, 4, 1, 700);
+    newer[2]     = values[2];
+    newer[2][1].scale = $urandom_range(1, 4095);
+
+    foreach (kinds[c])
+      restart_case(labels[c], kinds[c], values[table_of[c]], newer[table_of[c]], first_z[c], next_z[c],
+                   count_a[c], count_b[c]);
   endtask
 
   // ===========================================================================
@@ -1942,20 +2282,27 @@ module tmap_tb;
   // Sequence
   // ===========================================================================
 
+  function automatic void split_list(string list, ref string items [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        items.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   // +seeds=1,38,101 takes the place of +seed
   function automatic void read_seeds();
     string list;
-    int    first;
+    string items [$];
     if (!$value$plusargs("seeds=%s", list)) begin
       seeds.push_back(seed);
       return;
     end
-    first = 0;
-    for (int i = 0; i <= list.len(); i++)
-      if (i == list.len() || list[i] == ",") begin
-        seeds.push_back(list.substr(first, i - 1).atoi());
-        first = i + 1;
-      end
+    split_list(list, items);
+    foreach (items[i])
+      seeds.push_back(items[i].atoi());
   endfunction
 
   initial begin
@@ -1964,15 +2311,11 @@ module tmap_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    begin
-      int kind;
-      if ($value$plusargs("first_kind=%d", kind))
-        first_kinds = '{kind};
-    end
+    split_list(test_name, tests);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     read_seeds();
-    watchdog_cycles = 400000 * seeds.size();
+    watchdog_cycles = 400000 * seeds.size() * tests.size();
 
     core_rst_n     = 1'b0;
     cfg_rst_n      = 1'b0;
@@ -1980,13 +2323,14 @@ module tmap_tb;
     scan_en        = 1'b0;
     scan_in        = '0;
 
-    // Each seed repeats the whole run from both resets. The simulator's
-    // processes draw from one generator, so a later seed restarts between
-    // edges at the cfg_clk phase of time 0, and then draws in the same cycles
-    // as a run with that seed alone.
+    // Each test of the list repeats the run from both resets for each seed.
+    // The simulator's processes draw from one generator, so a later run
+    // restarts between edges at the cfg_clk phase of time 0, and then draws
+    // in the same cycles as that test with that seed alone.
+    foreach (tests[t])
     foreach (seeds[k]) begin
       seed = seeds[k];
-      if (k > 0) begin
+      if (t > 0 || k > 0) begin
         cfg_step();
         #1;
         core_rst_n = 1'b0;
@@ -2012,7 +2356,7 @@ module tmap_tb;
       read_expect(REG_STATUS, 32'hFFFF_000F, 32'h0, "STATUS after reset");
       read_expect(REG_ERROR, 32'h7F, 32'h0, "ERROR after reset");
 
-      case (test_name)
+      case (tests[t])
         "workload":     test_workload();
         "sizes":        test_sizes();
         "random_alloc": test_random_alloc();
@@ -2023,14 +2367,16 @@ module tmap_tb;
         "review":       test_review();
         "registers":    test_registers();
         "boundary":     test_boundary();
-        "first_underrun": test_first_underrun();
-        default:        fail($sformatf("unknown test %s", test_name));
+        "strobe_drops": test_strobe_drops();
+        "last_beat":    test_last_beat();
+        "ppdu_restart": test_ppdu_restart();
+        default:        fail($sformatf("unknown test %s", tests[t]));
       endcase
 
       wait_output();
       check_wstall("WSTALL at the end");
-      if (seeds.size() > 1)
-        $display("%s seed %0d: %0d symbols checked, %0d failures", test_name, seed, symbols_checked, failures);
+      if (tests.size() > 1 || seeds.size() > 1)
+        $display("%s seed %0d: %0d symbols checked, %0d failures", tests[t], seed, symbols_checked, failures);
     end
 
     finish_bench();
