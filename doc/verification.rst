@@ -53,7 +53,7 @@ Working copy                                 In ``make bench`` and the four-stat
                                              copy that the parser reads does not change from its
                                              symbol's go to its close (section 4.4).
 Watchdog                                     A run ends as failed after 400,000 core cycles for each
-                                             of its seeds.
+                                             of its tests and seeds.
 ===========================================  ==========================================================
 
 The working copy check is an assertion, not a proof. It stands in
@@ -75,7 +75,10 @@ compares it in every cycle up to the close. A change ends the run with
 
 The runs are listed in the ``bench`` entry of design.json, and the sign-off
 bench check and ``make bench`` run each of them with ``+period_ns`` added.
-The runs and what each adds to the checks of section 1 are given below.
+A run may name several tests, separated by commas, and each of them then
+runs from both resets as in a run of its own (``+test=resets,registers``
+and ``+test=table,boundary``). The tests and what each adds to the checks
+of section 1 are given below.
 
 ================================  ===================================================================
 Run                               Content
@@ -90,8 +93,8 @@ Run                               Content
 ``+test=random_alloc +seeds=L``   Four PPDUs of 1 to 16 random RUs of every size, coding, stream
                                   count and MCS, one or two symbols each, users in random order,
                                   for each seed of the list L. Each seed is run from both resets
-                                  and draws what ``+seed=N`` alone draws. Seeds 1, 38 and 101
-                                  form one run, and seeds 2, 102 and 103 the other.
+                                  and draws what ``+seed=N`` alone draws. Seeds 1, 38, 101, 2,
+                                  102 and 103 form one run.
 ``+test=backpressure``            Random gaps on the input and the output, then input stalls of up
                                   to 400 cycles and output stalls of up to 2,000 cycles on 2x996,
                                   996, BCC 242 and BCC 26 RUs.
@@ -125,16 +128,44 @@ Run                               Content
 ``+test=boundary``                The first beat of the next symbol at once after the last beat of
                                   a BCC or LDPC user, in place of the symbol's remaining users, and
                                   the same with 200 cycles between the beats.
+``+test=strobe_drops``            Two to six strobes dropped while one is held, behind the zero
+                                  symbol of an underrun with the held symbol missing or written
+                                  (and then the first dropped symbol written too), and behind a
+                                  data symbol. Each case starts from a core reset and checks the
+                                  two symbols after the hold beat for beat, ERROR[4] and [5], and
+                                  the STATUS symbol count.
+``+test=last_beat``               m_axis_tready held low from 0 to 12 beats before the last beat
+                                  of a symbol. STATUS counts the symbol only once its last beat
+                                  is taken. A strobe held behind the symbol leaves ERROR[4] clear
+                                  during the stall, sends a symbol written during the stall, and
+                                  starts within 32 cycles of the last beat.
+``+test=ppdu_restart``            A PPDU whose first symbol takes the commit but is consumed: by an
+                                  underrun before its table load, during the load or while it is
+                                  written, by a strobe dropped before or after it is written, and
+                                  by two or three strobes before the load. The pilots of the
+                                  symbols after it count n from its strobe, with offsets 0, 40,
+                                  91, 100, 125, 126 and 127.
 ================================  ===================================================================
 
 ``+test=boundary`` failed at first on the RTL (section 8) and passes since
 the parser was mended.
 
+``+test=strobe_drops``, ``+test=last_beat`` and ``+test=ppdu_restart`` fail on
+the RTL of release 1.1, which keeps one dropped strobe per hold, ends a
+symbol when the walker has made its last read, and restarts the pilot
+number only on a strobe that finds a freshly loaded symbol written. The first
+failures read "two drops behind a zero symbol: after the hold symbol 5: 247
+of 4096 beats differ from the model", "stall 0 beats before the last: STATUS
+symbol count in the stall: 0x008 reads 0x00010000, expected 0x00000000" and
+"underrun before the load: PPDU B symbol 5: 6 of 4096 beats differ from the
+model, the first at tone 105". Stalls that start 8 or more beats before the
+last pass on that RTL.
+
 The bench check takes twelve runs at most, and the ECO revision's bench adds
-one, so the random seeds share two runs. The simulator's processes draw from
-one generator, so a later seed of a run restarts between two edges at the
-cfg_clk phase of time 0, and then draws in the same cycles as a run of its
-own. Seeds 1 and 38 were checked that way: printed in a scratch copy, their
+one, so the six random seeds share one run, and two runs hold two tests
+each. The simulator's processes draw from one generator, so a later seed or
+test of a run restarts between two edges at the cfg_clk phase of time 0,
+and then draws in the same cycles as a run of its own. Seeds 1 and 38 were checked that way: printed in a scratch copy, their
 draws and the cycles of each PPDU's table load were the same after one or
 two earlier seeds as alone. The seeds were chosen before any of them was
 run: 1 and 2 from the earlier list, 38 for the fault below, and 101 to 103,
@@ -152,28 +183,26 @@ margin in a scratch copy, seed 38 failed in its place in the list exactly as
 alone, with the same 242 beat misses 65,682 cycles later. With the present
 margin all three seeds of that run pass.
 
-The run times below were taken from the sign-off bench check with the
-present list (``signoff run signoff/tmap.toml --only design,bench``). Both
-checks passed, and the eleven runs took 103 s together. The machine was
-busier than for the earlier list, whose ten runs took 21.5 s, with 5.0 s for
-``test=sizes`` against 20.4 s here, so the simulated time of each run is
-given as well. The budget of design.json is 40 s a run.
+The run times below were taken with ``make bench`` on the RTL of release
+1.1, on which the last three runs fail, and the eleven runs took 26.6 s
+together. The simulated time of each run is given as well. The budget of
+design.json is 40 s a run.
 
-=====================================  =========  ========
-Run                                    Simulated  Time
-=====================================  =========  ========
-``test=workload``                      41 us      3.6 s
-``test=sizes``                         250 us     20.4 s
-``test=random_alloc,seeds=1,38,101``   131 us     10.1 s
-``test=random_alloc,seeds=2,102,103``  83 us      6.5 s
-``test=backpressure``                  53 us      4.7 s
-``test=resets``                        162 us     12.0 s
-``test=table``                         185 us     15.4 s
-``test=underrun``                      104 us     7.5 s
-``test=review``                        233 us     18.4 s
-``test=registers``                     25 us      2.2 s
-``test=boundary``                      29 us      2.6 s
-=====================================  =========  ========
+==============================================  =========  ========
+Run                                             Simulated  Time
+==============================================  =========  ========
+``test=workload``                               41 us      0.7 s
+``test=sizes``                                  250 us     4.3 s
+``test=random_alloc,seeds=1,38,101,2,102,103``  213 us     3.3 s
+``test=backpressure``                           53 us      0.8 s
+``test=resets,registers``                       187 us     3.0 s
+``test=table,boundary``                         214 us     3.1 s
+``test=underrun``                               104 us     1.5 s
+``test=review``                                 233 us     3.4 s
+``test=strobe_drops``                           196 us     2.7 s
+``test=last_beat``                              98 us      1.4 s
+``test=ppdu_restart``                           176 us     2.4 s
+==============================================  =========  ========
 
 The workload run gives ``FIGURE symbol_cycles 15925``, against the 20,060
 cycles of the shortest symbol.
