@@ -100,5 +100,5 @@ needs   = ["build/place/3_place.def"]
 [[fault]]
 name    = "bench_load_during_parse"
 patch   = "tests/faults/commit_during_parse.patch"
-command = "make bench BENCH_ONLY=test=table"
+command = "make bench BENCH_ONLY=test=table,boundary"
 says    = "COPY HOLD FAIL working copy 1 changed while its symbol is parsed"
