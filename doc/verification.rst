@@ -141,10 +141,11 @@ Run                               Content
                                   starts within 32 cycles of the last beat.
 ``+test=ppdu_restart``            A PPDU whose first symbol takes the commit but is consumed: by an
                                   underrun before its table load, during the load or while it is
-                                  written, by a strobe dropped before or after it is written, and
-                                  by two or three strobes before the load. The pilots of the
-                                  symbols after it count n from its strobe, with offsets 0, 40,
-                                  91, 100, 125, 126 and 127.
+                                  written, by a strobe dropped before or after it is written, by
+                                  two or three strobes before the load, and by an underrun while
+                                  its input stops for four or five more strobes. The pilots of the
+                                  symbols after it count n from its strobe, with offsets 0, 33,
+                                  40, 60, 91, 100, 125, 126 and 127.
 ================================  ===================================================================
 
 ``+test=boundary`` failed at first on the RTL (section 8) and passes since

@@ -434,6 +434,7 @@ module tmap_tb;
   int          source_gap_percent = 0;
   int          source_gap_long    = 0;
   bit          source_abort       = 0;
+  bit          source_pause       = 0;
 
   function automatic int source_gap();
     if (source_gap_long > 0 && $urandom_range(999) == 0)
@@ -468,6 +469,10 @@ module tmap_tb;
         if (gap > 0) begin
           s_axis_tvalid = 1'b0;
           repeat (gap) @(negedge core_clk);
+        end
+        while (source_pause) begin
+          s_axis_tvalid = 1'b0;
+          @(negedge core_clk);
         end
         s_axis_tvalid = 1'b1;
         s_axis_tdata  = symbol.data[i];
@@ -1841,6 +1846,8 @@ module tmap_tb;
   localparam int FIRST_DROPPED_WRITTEN  = 4;
   localparam int FIRST_TWO_UNDERRUNS    = 5;
   localparam int FIRST_HELD_AND_DROPPED = 6;
+  localparam int FIRST_PAUSED_UNDERRUNS = 7;
+  localparam int FIRST_PAUSED_DROPS     = 8;
 
   // PPDU A is sent with one table, then PPDU B is committed with another
   // scale and offset. The first symbol of PPDU B takes the commit but is
@@ -1938,6 +1945,49 @@ module tmap_tb;
         wait_output();
       end
 
+      // The encoder stops after four beats of PPDU B's first symbol, which
+      // is cut by an underrun once its load has ended. More strobes then
+      // consume the symbols after it. The fourth of these has the first
+      // symbol's parity and sequence bit and finds it still being written.
+      // It is taken by an underrun (FIRST_PAUSED_UNDERRUNS) or dropped behind
+      // a held strobe with a fifth strobe dropped after it
+      // (FIRST_PAUSED_DROPS).
+      FIRST_PAUSED_UNDERRUNS, FIRST_PAUSED_DROPS: begin
+        symbols.push_back(book.make_symbol({label, ": PPDU B first, consumed"}));
+        queue_symbol(symbols[0]);
+        while (!symbols[0].started || source_taken < 4)
+          @(negedge core_clk);
+        source_pause = 1;
+        wait_cycles(LOAD_CYCLES + 100);
+        if (symbols[0].done)
+          fail($sformatf("%s: the first symbol's input ended before its underrun", label));
+        strobe_next(1);
+
+        if (kind == FIRST_PAUSED_UNDERRUNS) begin
+          for (int k = 0; k < 4; k++) begin
+            wait_output();
+            strobe_next(1);
+          end
+        end else begin
+          for (int k = 0; k < 2; k++) begin
+            while (expected_queue.size() > 0)
+              @(negedge core_clk);
+            wait_cycles(10);
+            strobe_next(1);
+            for (int d = 0; d <= k; d++) begin
+              wait_cycles(10);
+              strobe_dropped();
+            end
+          end
+        end
+        wait_output();
+
+        if (symbols[0].done)
+          fail($sformatf("%s: the first symbol's input ended during the pause", label));
+        source_pause = 0;
+        wait_input(symbols[0], 8);
+      end
+
       FIRST_TWO_UNDERRUNS: begin
         for (int k = 0; k < 2; k++) begin
           strobe_next(1);
@@ -1966,17 +2016,19 @@ module tmap_tb;
   endtask
 
   task automatic test_ppdu_restart();
-    string  labels   [7] = '{"underrun before the load", "dropped strobe, late symbol",
+    string  labels   [9] = '{"underrun before the load", "dropped strobe, late symbol",
                              "underrun during the load", "underrun while written",
                              "dropped strobe, written symbol", "two underruns before the load",
-                             "held and dropped strobes before the load"};
-    int     kinds    [7] = '{FIRST_BEFORE_LOAD, FIRST_DROPPED_LATE, FIRST_DURING_LOAD, FIRST_WHILE_WRITTEN,
-                             FIRST_DROPPED_WRITTEN, FIRST_TWO_UNDERRUNS, FIRST_HELD_AND_DROPPED};
-    int     table_of [7] = '{0, 1, 2, 2, 2, 2, 2};
-    int     first_z  [7] = '{5, 9, 6, 7, 8, 9, 10};
-    int     next_z   [7] = '{40, 100, 126, 127, 0, 91, 125};
-    int     count_a  [7] = '{4, 2, 1, 2, 1, 2, 1};
-    int     count_b  [7] = '{3, 3, 2, 2, 2, 2, 2};
+                             "held and dropped strobes before the load",
+                             "four underruns in a paused symbol", "five strobes in a paused symbol"};
+    int     kinds    [9] = '{FIRST_BEFORE_LOAD, FIRST_DROPPED_LATE, FIRST_DURING_LOAD, FIRST_WHILE_WRITTEN,
+                             FIRST_DROPPED_WRITTEN, FIRST_TWO_UNDERRUNS, FIRST_HELD_AND_DROPPED,
+                             FIRST_PAUSED_UNDERRUNS, FIRST_PAUSED_DROPS};
+    int     table_of [9] = '{0, 1, 2, 2, 2, 2, 2, 0, 0};
+    int     first_z  [9] = '{5, 9, 6, 7, 8, 9, 10, 11, 12};
+    int     next_z   [9] = '{40, 100, 126, 127, 0, 91, 125, 60, 33};
+    int     count_a  [9] = '{4, 2, 1, 2, 1, 2, 1, 1, 1};
+    int     count_b  [9] = '{3, 3, 2, 2, 2, 2, 2, 1, 1};
     table_t values   [3];
     table_t newer    [3];
 
