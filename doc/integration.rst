@@ -73,19 +73,19 @@ to the uncertainty of every path between the clocks, for setup and for hold
 Inside the block the two trees are balanced to each other. The table below
 gives each clock's insertion delay from its pin to the registers, as the
 mean arrival over the registers of that clock on the extracted base layout
-(own clock report, run r09). The chip's own trees must deliver both edges
+(own clock report, run r31). The chip's own trees must deliver both edges
 aligned at the pins, so that the two insertion delays stay matched at the
 crossing registers.
 
 ==========  ==========  ===========  ===========  ================
 Clock       Registers   SS, 0.63 V   FF           Spread at SS
 ==========  ==========  ===========  ===========  ================
-core_clk    15,031      384.6 ps     227.0 ps     39.3 ps
-cfg_clk     687         377.4 ps     221.3 ps     10.8 ps
+core_clk    15,041      403.2 ps     242.5 ps     42.6 ps
+cfg_clk     687         404.5 ps     239.6 ps     7.4 ps
 ==========  ==========  ===========  ===========  ================
 
 The SRAM clock pins are clocked ahead of the core_clk registers on purpose,
-by 50.7 ps at SS and 26.1 ps at FF, as section 6 of the specification
+by 54.3 ps at SS and 32.0 ps at FF, as section 6 of the specification
 states.
 
 A port is timed against the clock of its own domain. The AXI4-Lite port is

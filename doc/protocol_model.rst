@@ -143,6 +143,9 @@ grant_eco_unregistered      Rule with a force per bank. A full word arrives   No
 ownership (first version)   A strobe during a table load consumed the         Strobe between wr_open and wr_go. The
                             symbol whose copy was loading, and the check on   zero symbol is sent, the input is
                             the load failed.                                  discarded, and the next symbol is normal.
+ownership_one_drop          Two strobes are dropped during one hold, and      ``+test=strobe_drops``: two to six
+                            only the first consumes a symbol. A later         strobes dropped in one hold, each later
+                            strobe reads the word of an earlier symbol.       symbol checked beat for beat.
 grant_eco with a bound of   A full word refused in three cycles in a row is   ECO revision ``+test=no_pause``: no
 two                         written in the forced cycle after them, so it     full word is refused in more than
                             waits three.                                      three cycles in a row.

@@ -980,15 +980,15 @@ inputs and to give the SRAM read paths, the tightest of the block, more time.
 The plan was about 40 ps. The bank gate hangs on the tree one level above the
 channel registers' gate, and the layout uses the LVT gate of the same size,
 which gives the lead below. The grant-to-SRAM paths keep ample setup slack
-with it. The figures are those of the own clock report on run r09.
+with it. The figures are those of the own clock report on run r31.
 
 ==================================  ==========  ==========
 Figure                              SS          FF
 ==================================  ==========  ==========
-SRAM clock lead on the registers    50.7 ps     26.1 ps
-Setup slack, read paths from SRAM   +9.2 ps     +119.3 ps
-Setup slack, paths to SRAM inputs   +63.1 ps    +292.4 ps
-Hold slack at SRAM inputs           +83.0 ps    +16.4 ps
+SRAM clock lead on the registers    54.3 ps     32.0 ps
+Setup slack, read paths from SRAM   +13.4 ps    +118.0 ps
+Setup slack, paths to SRAM inputs   +35.7 ps    +266.1 ps
+Hold slack at SRAM inputs           +79.3 ps    +15.4 ps
 ==================================  ==========  ==========
 
 15 Timing budgets

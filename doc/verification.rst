@@ -151,17 +151,6 @@ Run                               Content
 ``+test=boundary`` failed at first on the RTL (section 8) and passes since
 the parser was mended.
 
-``+test=strobe_drops``, ``+test=last_beat`` and ``+test=ppdu_restart`` fail on
-the RTL of release 1.1, which keeps one dropped strobe per hold, ends a
-symbol when the walker has made its last read, and restarts the pilot
-number only on a strobe that finds a freshly loaded symbol written. The first
-failures read "two drops behind a zero symbol: after the hold symbol 5: 247
-of 4096 beats differ from the model", "stall 0 beats before the last: STATUS
-symbol count in the stall: 0x008 reads 0x00010000, expected 0x00000000" and
-"underrun before the load: PPDU B symbol 5: 6 of 4096 beats differ from the
-model, the first at tone 105". Stalls that start 8 or more beats before the
-last pass on that RTL.
-
 The bench check takes twelve runs at most, and the ECO revision's bench adds
 one, so the six random seeds share one run, and two runs hold two tests
 each. The simulator's processes draw from one generator, so a later seed or
@@ -918,16 +907,18 @@ BCC credit stop                             The review run stops a BCC tone on i
                                             missing credit to change a beat: 9 cycles are needed and a
                                             read run on one bank lasts at most 8 (section 4.4).
 Netlist runs with delays                    Not run: the netlist runs are at zero delay (section 10).
-cfg_clk against core_clk                    The cfg_clk registers' mean arrival lies 7.2 ps before
-                                            core_clk's at SS and 5.7 ps at FF on the base revision,
-                                            7.4 ps and 5.8 ps on the ECO revision (clock report of
-                                            run r17), against the plan's aim of 7 ps. The trees are
-                                            balanced at both corners since run r09; the crossing
-                                            paths keep at least 55.8 ps of setup and 20.5 ps of
-                                            hold.
-ECO setup margin                            About 11 ps through the two new flops at the end of the
-                                            ECO stage (run r15), against 13.2 ps at the worst
-                                            endpoint of the ECO revision (run r17).
+Clock allowance                             Both modes add 10 ps to the uncertainty of every path
+                                            between the clocks. In the own clock report of run r31
+                                            the crossings keep +166.3 ps (core_clk to cfg_clk) and
+                                            +19.0 ps (cfg_clk to core_clk) of setup at SS and +39.1
+                                            and +18.4 ps of hold at FF on the base revision, and
+                                            +166.1, +19.3, +38.8 and +18.3 ps on the ECO revision.
+ECO headroom                                The base's repair keeps the paths from the two window
+                                            valid flags 100 ps inside the period for the ECO's force
+                                            (run r30). The bound is in the layout scripts only.
+Symbol-control runs                         ERROR[4] is sampled once in each stall, and at most six
+                                            strobes are dropped in one hold, so the drop and discard
+                                            counts never saturate (record of runs r27 to r31, section 6).
 Abstract LEF                                Routed to only in a test top without cells or straps
                                             (run r18); the abstract now obstructs routing layers only.
 ==========================================  ==========================================================
