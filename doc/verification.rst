@@ -258,9 +258,10 @@ arms of the state machines         named states from reset.
 4.1 Result
 ----------
 
-The mutants were run with ``signoff run signoff/tmap.toml --only mutants``
-at its default draw, on the eleven runs of section 2. The check took 457 s,
-and its result is given below.
+The mutants were run with ``signoff run signoff/tmap.toml --only
+lock,design,bench,coverage,mutants,gatesim`` at its default draw, on the
+eleven runs of section 2, on commit ebc2f1c. The check took 1,813 s beside
+the ECO revision's, and its result is given below.
 
 ==========  =========  =======  =========  ===========  =========
 Draw        Caught     Drawn    Result     Bar          Survivors
@@ -270,13 +271,11 @@ control     19         20       95.0%      14 of 20     1
 ==========  =========  =======  =========  ===========  =========
 
 The check reads "29 of 30 caught (2 others proved equivalent)" and "19 of
-20 caught (1 others proved equivalent)". The same figures and the same two
-survivors came from a run of the same draw before the survivors were
-examined. One mutant of the draw over all modules and three of the control
-draw ended as hung runs, which count as caught.
+20 caught (1 others proved equivalent)". The draw follows the sources, so
+its numbers changed with the symbol-control RTL.
 
-Seven mutants of the same draw survived the earlier runs. The runs that now
-catch five of them are listed below.
+Mutants of earlier draws that survived their first runs are caught by the
+runs below.
 
 =========================================================  ======================  ==================================
 Mutant                                                     Caught by               Test
@@ -287,6 +286,8 @@ tmap_regs, the ERROR decode of the reset hold never        ``+test=resets``     
 matches                                                                            reset
 tmap_symbol_ctrl, read start clears the fresh flag of      ``+test=review``        commit taken by the second of two
 parity 1 instead of its own                                                        written symbols
+tmap_symbol_ctrl, a take never clears the fresh flag of    ``+test=ppdu_restart``  first symbol's input stopped for
+the symbol that it reads or consumes                                               four underruns or five strobes
 WSTALL counter, bit 14 of the next value stuck at 1        ``+test=review``        WSTALL bound after one symbol
 tmap_gather of bank 8, reset sets the filling word open    ``+test=table``         mismatch right after a core reset
 =========================================================  ======================  ==================================
@@ -298,7 +299,7 @@ The two survivors are listed below with the numbers of mutants/mutants.csv.
 Sign-off's own proof of each did not finish within its time, so both stay
 listed as survivors. No bench case was added for either. The state in
 which mutant 13 differs occurs in every run, and no port shows it (section
-4.3). The state in which mutant 90 differs is unreachable: section 4.4
+4.3). The state in which mutant 91 differs is unreachable: section 4.4
 proves it for every bank, under one premise on the table that is read from
 the RTL, so no bench case can drive it.
 
@@ -310,7 +311,7 @@ Number  Mutant                                      Where it differs
         path of ``if (read_valid[lane])``           then passes down the mapper beside a cleared valid
                                                     bit, and the next accepted read loads the factor
                                                     again.
-90      tmap_parser line 780,                       The credit would also stop a BCC tone inside a
+91      tmap_parser line 780,                       The credit would also stop a BCC tone inside a
         ``bcc_index[3:0] == 4'd0`` stuck at 1 in    word (slot not 0) while a bank of the user holds
         ``bcc_credit``                              two closed words, or one and a close in stage A.
 ======  ==========================================  ==================================================
@@ -349,7 +350,7 @@ the gating equal. Each harness was seen to fail on a visible change. With
 ``factor_q[5]`` also forced on accepted reads the first proof fails at step
 6, and with I left free under a set valid bit the second fails at step 3.
 
-4.4 Mutant 90
+4.4 Mutant 91
 -------------
 
 The credit stops a BCC tone only where a bank of the user is full. Tones of
@@ -408,7 +409,7 @@ index and the pending count of ``tmap_parser_bcc`` and makes the number of
 tones completed on each row write free, up to the block. A monitor keeps
 the next slot of one bank as part 1's source keeps it. For that bank, part 2
 asserts that every tone reaching it has the monitor's slot, that a tone at
-slot 0 reaches it only when it is not full, and mutant 90's condition: a
+slot 0 reaches it only when it is not full, and mutant 91's condition: a
 pending BCC tone with slot not 0 finds the bank not full wherever the BCC
 credit reads it. The other banks' counts are free, so their credits may
 hold a tone in any cycle. Each of 16 tasks proves one bank by k-induction
@@ -545,10 +546,10 @@ its loss at the ports, and the faults check has no entry for it.
 
 With both parts and both premises, no reachable state has a pending BCC tone
 inside a word while a bank that its credit reads is full, so the mutant's
-credit equals the RTL's in every reachable state and mutant 90 is
+credit equals the RTL's in every reachable state and mutant 91 is
 equivalent. The proof is complete but for the table premise above, which
 rests on an assertion in the bench and not on a proof. Sign-off's mutants
-check runs its own proof, which still does not finish, so it keeps mutant 90
+check runs its own proof, which still does not finish, so it keeps mutant 91
 as a survivor in both draws, and this document lists it as a survivor with
 that reason (sections 4.2 and 11).
 
@@ -556,21 +557,20 @@ that reason (sections 4.2 and 11).
 ---------------------------
 
 Sign-off's mutants check of signoff/tmap_eco.toml draws over the ECO
-revision's sources, with the twelve runs of section 9. In runs r15 and r16
-it caught 28 of 30 (bar 26) and 19 of 20 of the control draw. Two of its
-survivors are the base's: mutant 13 (section 4.3) and mutant 90 of the
-control draw (section 4.4). The third, mutant 16 of that draw, inverts bank
-13's read flag in the write stall's refused term (``wr_req & bank_read``),
-so that a write to a bank that no lane reads counts as refused. The bench
-bounded WSTALL only from above, and no run showed it.
+revision's sources, with the twelve runs of section 9. On commit ebc2f1c it
+caught 29 of 30 and 19 of 20 of the control draw, and its survivors are the
+base's: mutant 13 (section 4.3) and mutant 91 of the control draw (section
+4.4).
 
-The review run now writes, after a core reset, a symbol that fills every
-bank, reads WSTALL before the strobe and expects zero, and then checks the
-symbol's beats. With mutant 16 put in by hand, the review run fails on both
-revisions ("WSTALL after writes with no read: 0x014 reads 0x0000007b,
-expected 0x00000000"); without it, every run of both revisions passes. The
-mutants check of run r17, with the new case, caught 29 of 30 and 19 of 20
-of the control draw; its survivors are mutants 13 and 90 alone.
+One mutant of an earlier ECO draw (runs r15 and r16) inverted bank 13's
+read flag in the write stall's refused term (``wr_req & bank_read``), so
+that a write to a bank that no lane reads counted as refused. The bench
+bounded WSTALL only from above, and no run showed it. The review run now
+writes, after a core reset, a symbol that fills every bank, reads WSTALL
+before the strobe and expects zero, and then checks the symbol's beats.
+With that mutant put in by hand, the review run fails on both revisions
+("WSTALL after writes with no read: 0x014 reads 0x0000007b, expected
+0x00000000").
 
 5 Reset simulation
 ==================
@@ -891,14 +891,15 @@ signoff/pending stays empty.
 ==========================================  ==========================================================
 Item                                        State
 ==========================================  ==========================================================
-Mutant 90                                   Equivalent by the proof of section 4.4 (run r21): all 16
+Mutant 91                                   Equivalent by the proof of section 4.4 (run r21): all 16
                                             banks by k-induction, with the transpose's count checked
                                             for every BCC pair of RU size and MCS. One premise is not
                                             proved: the copy of the table that the parser reads is not
                                             loaded while its symbol is parsed. An assertion holds it
                                             in the project's own bench runs (section 1). Sign-off's own
                                             proof does not finish, so its mutants check lists the
-                                            mutant as a survivor in both revisions' draws (run r17).
+                                            mutant as a survivor in both revisions' draws (commit
+                                            ebc2f1c).
                                             The harnesses are tests/formal/credit_bank.sby and
                                             credit_parser.sby.
 BCC credit stop                             The review run stops a BCC tone on its credit for 4 cycles,

@@ -48,6 +48,11 @@ r23  3587675  2      GDS        78,870  +10.5   0       +8.1     0         0    
 r24  4f761a7  2      GDS        78,870  +10.5   0       +8.1     0         0        10,922
 r25  8f65a9b  2      GDS        78,962  +10.4   0       +7.7     0         0        not kept
 r26  e91ec4f  2      GDS        78,870  +10.5   0       +8.1     0         0        10,922
+r27  c30a430  2      GDS        79,036  +8.0    0       +10.2    0         0        not kept
+r28  920b934  2      GDS        81,915  -50.0   -1,102  +10.1    0         0        not kept
+r29  db33826  2      GDS        80,197  +12.2   0       +10.1    0         0        not kept
+r30  20c5814  2      GDS        78,858  +19.8   0       +8.8     0         0        not kept
+r31  190776c  2      GDS        78,858  +19.8   0       +8.8     0         0        12,132
 ===  =======  =====  =========  ======  ======  ======  =======  ========  =======  ========
 
 Rows r10 to r15 are the ECO stage's runs on the routed base of r09. Rows
@@ -67,7 +72,13 @@ was not signed off. The second row of r22 and the row of r23 give sign-off's
 slack check alone (setup at SS, hold at FF), and their cell counts include
 the 768 spare cells. The row of r25 gives the ECO revision, whose area was
 not kept. The row of r26 gives the base revision of release 1.1; its ECO
-revision's figures equal those of r25.
+revision's figures equal those of r25. Rows r27 to r29 give the flow's final
+stage and its cell count; r27 is the RTL of release 1.1 with the
+constraint change, not committed in that form. Rows
+r30 and r31 give sign-off's slack (r30 its slack check alone, r31 the whole
+run of the base revision), with the spare cells counted, and r31's area is
+sign-off's cell area. The ECO revision's figures of r30 and r31 stand in the
+run record.
 
 2 Records
 =========
@@ -110,3 +121,6 @@ that followed.
   release 1.1 layouts; the base revision's run beside it ran out of memory.
 * Run r26: ``make signoff`` with the release bars on a clean clone, both
   revisions; r26 is release 1.1.
+* Runs r27 to r31: symbol control mended, the 10 ps clock allowance in the
+  constraints, slack kept in the base for the ECO's force, and ``make
+  signoff-record`` of both revisions.
