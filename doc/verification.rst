@@ -173,25 +173,24 @@ margin in a scratch copy, seed 38 failed in its place in the list exactly as
 alone, with the same 242 beat misses 65,682 cycles later. With the present
 margin all three seeds of that run pass.
 
-The run times below were taken with ``make bench`` on the RTL of release
-1.1, on which the last three runs fail, and the eleven runs took 26.6 s
-together. The simulated time of each run is given as well. The budget of
-design.json is 40 s a run.
+The run times below were taken with ``make bench`` on commit ebc2f1c, where
+the eleven runs took 47.9 s together. The simulated time of each run is
+given as well. The budget of design.json is 40 s a run.
 
 ==============================================  =========  ========
 Run                                             Simulated  Time
 ==============================================  =========  ========
-``test=workload``                               41 us      0.7 s
-``test=sizes``                                  250 us     4.3 s
-``test=random_alloc,seeds=1,38,101,2,102,103``  213 us     3.3 s
-``test=backpressure``                           53 us      0.8 s
-``test=resets,registers``                       187 us     3.0 s
-``test=table,boundary``                         214 us     3.1 s
-``test=underrun``                               104 us     1.5 s
-``test=review``                                 233 us     3.4 s
-``test=strobe_drops``                           196 us     2.7 s
-``test=last_beat``                              98 us      1.4 s
-``test=ppdu_restart``                           176 us     2.4 s
+``test=workload``                               41 us      1.0 s
+``test=sizes``                                  250 us     7.7 s
+``test=random_alloc,seeds=1,38,101,2,102,103``  213 us     5.3 s
+``test=backpressure``                           53 us      0.9 s
+``test=resets,registers``                       187 us     4.9 s
+``test=table,boundary``                         214 us     5.3 s
+``test=underrun``                               104 us     3.1 s
+``test=review``                                 225 us     6.8 s
+``test=strobe_drops``                           108 us     3.3 s
+``test=last_beat``                              98 us      3.0 s
+``test=ppdu_restart``                           219 us     6.6 s
 ==============================================  =========  ========
 
 The workload run gives ``FIGURE symbol_cycles 15925``, against the 20,060
