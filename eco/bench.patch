@@ -44,7 +44,7 @@ diff -ruN a/tb/tmap_model_pkg.sv b/tb/tmap_model_pkg.sv
 diff -ruN a/tb/tmap_tb.sv b/tb/tmap_tb.sv
 --- a/tb/tmap_tb.sv
 +++ b/tb/tmap_tb.sv
-@@ -363,6 +363,44 @@
+@@ -365,6 +365,44 @@
      s_axil_rready  = 1'b0;
    endtask
  
@@ -89,7 +89,7 @@ diff -ruN a/tb/tmap_tb.sv b/tb/tmap_tb.sv
    initial begin
      s_axil_awaddr  = '0;
      s_axil_awvalid = 1'b0;
-@@ -375,6 +413,10 @@
+@@ -377,6 +415,10 @@
      s_axil_rready  = 1'b0;
      forever begin
        cfg_step();
@@ -100,7 +100,7 @@ diff -ruN a/tb/tmap_tb.sv b/tb/tmap_tb.sv
        if (!request_valid)
          continue;
        axil_lost = 0;
-@@ -407,6 +449,40 @@
+@@ -409,6 +451,40 @@
      data = response_data;
    endtask
  
@@ -141,7 +141,7 @@ diff -ruN a/tb/tmap_tb.sv b/tb/tmap_tb.sv
    task automatic write_expect(bit [11:0] address, bit [31:0] data, bit [1:0] expected);
      bit [1:0] resp;
      axil_write(address, data, resp);
-@@ -910,6 +986,68 @@
+@@ -922,6 +998,68 @@
    endtask
  
    // ===========================================================================
@@ -210,7 +210,7 @@ diff -ruN a/tb/tmap_tb.sv b/tb/tmap_tb.sv
    // Test: sizes
    // ===========================================================================
  
-@@ -2370,6 +2508,7 @@
+@@ -2501,6 +2639,7 @@
          "strobe_drops": test_strobe_drops();
          "last_beat":    test_last_beat();
          "ppdu_restart": test_ppdu_restart();

@@ -15,6 +15,8 @@ module tmap_tb;
   localparam int WRITTEN_MARGIN = 100;
   localparam int LOAD_CYCLES    = 235;
   localparam int RELEASE_MARGIN = 16;
+  localparam int LAST_BEAT_GAP  = 300;
+  localparam int BCC_26_WRITTEN = 21;
   localparam int COMMIT_MARGIN  = 64;
   localparam int PRINT_LIMIT    = 8;
 
@@ -435,6 +437,7 @@ module tmap_tb;
   int          source_gap_long    = 0;
   bit          source_abort       = 0;
   bit          source_pause       = 0;
+  int          source_last_gap    = 0;
 
   function automatic int source_gap();
     if (source_gap_long > 0 && $urandom_range(999) == 0)
@@ -473,6 +476,10 @@ module tmap_tb;
         while (source_pause) begin
           s_axis_tvalid = 1'b0;
           @(negedge core_clk);
+        end
+        if (i == symbol.data.size() - 1 && source_last_gap > 0) begin
+          s_axis_tvalid = 1'b0;
+          repeat (source_last_gap) @(negedge core_clk);
         end
         s_axis_tvalid = 1'b1;
         s_axis_tdata  = symbol.data[i];
@@ -1601,6 +1608,78 @@ module tmap_tb;
     check_errors("ERROR[4] and [5] after drops behind zero symbols");
     clear_errors();
     check_symbol_count("STATUS symbol count");
+
+    // strobes close to the written mark, for an LDPC and a BCC last user
+    value    = book.empty_table();
+    value[3] = book.make_entry(1, 1, 9, 4, 500);
+    written_edge("LDPC user", value, ldpc_written_edge(value[3]));
+    value    = book.empty_table();
+    value[5] = book.make_entry(0, 0, 5, 2, 2048 + 7);
+    written_edge("BCC user", value, BCC_26_WRITTEN);
+    check_symbol_count("STATUS symbol count after strobes at the written mark");
+  endtask
+
+  // With the parser waiting at the last beat of an LDPC user and the lanes
+  // idle, the first strobe to find the symbol written is sampled 9 + r rising
+  // edges after the edge that takes that beat, where r rows of the user end in
+  // it (section 8.1 of the specification). Two rows make a tone, one at BPSK.
+  function automatic int ldpc_written_edge(ru_t ru);
+    int rows;
+    int row_bits;
+    int earlier_bits;
+    int in_last;
+    rows         = data_tones(ru.size) * subblocks(ru.size) * (bits_per_tone(ru.mcs) == 1 ? 1 : 2);
+    row_bits     = ru.streams * parser_block(ru.mcs);
+    earlier_bits = 64 * (user_beats(ru) - 1);
+    in_last      = 0;
+    for (int i = 1; i <= rows; i++)
+      if (i * row_bits > earlier_bits)
+        in_last++;
+    return 9 + in_last;
+  endfunction
+
+  // The source holds the last beat of the symbol back until the parser has
+  // taken every beat before it and the load has ended, and the strobe is
+  // sampled the given number of rising edges after the edge that took the last
+  // beat. A strobe sampled before the first edge that finds the symbol written
+  // is an underrun (section 8.2), and one sampled at that edge sends the
+  // symbol. A strobe at the second edge after the last beat stands for all the
+  // strobes within nine edges of it, which no symbol can meet.
+  task automatic written_edge_case(string label, int offset, int first_read);
+    input_symbol    symbol;
+    expected_symbol expected;
+    string          name;
+    name   = $sformatf("%s, strobe %0d edges after the last beat", label, offset);
+    symbol = book.make_symbol(name);
+    source_last_gap = LAST_BEAT_GAP;
+    queue_symbol(symbol);
+    while (!symbol.done)
+      @(negedge core_clk);
+    source_last_gap = 0;
+    if (core_cycle + 1 > symbol.done_cycle + offset)
+      fail($sformatf("%s: the strobe cannot come %0d edges after the last beat", label, offset));
+    while (core_cycle + 1 < symbol.done_cycle + offset)
+      @(negedge core_clk);
+    expected = book.take_strobe(offset < first_read);
+    if (expected.zero)
+      expected.label = {expected.label, ", ", name};
+    expected.strobe_cycle = core_cycle + 1;
+    expected_queue.push_back(expected);
+    sym_strobe = 1'b1;
+    @(negedge core_clk);
+    sym_strobe = 1'b0;
+    wait_output();
+  endtask
+
+  task automatic written_edge(string label, table_t value, int first_read);
+    load_table(value, 0);
+    play({label, ": before the written mark"}, 1);
+    wait_output();
+    written_edge_case(label, 2, first_read);
+    for (int offset = first_read - 6; offset <= first_read; offset++)
+      written_edge_case(label, offset, first_read);
+    check_errors({"ERROR[4] after strobes at the written mark, ", label});
+    clear_errors();
   endtask
 
   // An underrun sends a zero symbol while its own input arrives later. A
