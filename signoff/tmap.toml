@@ -102,3 +102,11 @@ name    = "bench_load_during_parse"
 patch   = "tests/faults/commit_during_parse.patch"
 command = "make bench BENCH_ONLY=test=table,boundary"
 says    = "COPY HOLD FAIL working copy 1 changed while its symbol is parsed"
+
+# Bench, a closing symbol marked written once either its parse or its tone bus
+# and gathers have drained, which the strobes at the written mark must catch
+[[fault]]
+name    = "bench_close_before_write"
+patch   = "tests/faults/close_before_write.patch"
+command = "make bench BENCH_ONLY=test=underrun"
+says    = "LDPC user, strobe 8 edges after the last beat"
