@@ -320,7 +320,10 @@ cfg reset during a table load               The load uses the shadow either whol
 Underrun against a late word                A strobe taken in the cycle in which its symbol
                                             completes, or earlier, is an underrun. The zero
                                             symbol is sent, ERROR[4] is set and the symbol's
-                                            input is discarded.
+                                            input is discarded. Section 8.1 of the
+                                            specification gives the first edge after the
+                                            last beat at which a strobe can find the symbol
+                                            written.
 Strobe while a symbol is being sent         Held, one deep, and taken in the cycle after the
                                             last beat has been taken at m_axis (tvalid and
                                             tready high). A further strobe, also one that

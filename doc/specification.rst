@@ -494,6 +494,20 @@ reads 0 if that symbol loads a commit.
   The parity is released earlier, when the walker has made the last read of
   the symbol.
 
+The written mark is registered and follows the write of the symbol's last
+word: a strobe sampled at the fourth rising edge after the edge that writes
+that word is the first to find the symbol written. The parser loads the rows
+that end in a beat one an edge, from the second edge after the edge that
+takes the beat at s_axis. The tone of an LDPC user's last row reaches its
+gather two edges after the edge that loads the row, and its word is written
+two edges later when the bank has no read (section 7.1). When the parser
+waits for the last beat of a symbol whose last user is LDPC, and the lanes
+are idle, the first strobe to find the symbol written is therefore sampled
+9 + r edges after the edge that takes that beat, where r rows of the user end
+in the beat. No strobe sampled within nine edges of a symbol's last beat
+finds it written. A BCC user's last row group passes the transpose (section
+5.3) first, which makes the mark later.
+
 8.2 Underrun
 ------------
 

@@ -111,7 +111,15 @@ Run                               Content
                                   of a whole user.
 ``+test=underrun``                Underruns before and during the input, four underruns in a row,
                                   a held strobe, a dropped strobe, and a dropped strobe behind a
-                                  zero symbol whose own symbol is written or still arriving.
+                                  zero symbol whose own symbol is written or still arriving. Then
+                                  strobes at the written mark: the last beat is held back until
+                                  the parser waits for it, and one symbol each is strobed 2 edges
+                                  after that beat and from 6 edges before to the edge at which
+                                  the symbol is first found written. That edge is 9 + r for a
+                                  52-tone LDPC user (section 8.1 of the specification, 13 edges),
+                                  and 21 edges for a 26-tone BCC user, read off the design (the
+                                  specification gives no figure for BCC). Each earlier strobe
+                                  must give a zero symbol.
 ``+test=review``                  The review cases: pilot numbering over two PPDUs, the refreshed
                                   older copy, a cfg reset before the other parity loads, realignment
                                   after a core reset in mid-user, pilot offsets 126 and 127, a
@@ -173,24 +181,24 @@ margin in a scratch copy, seed 38 failed in its place in the list exactly as
 alone, with the same 242 beat misses 65,682 cycles later. With the present
 margin all three seeds of that run pass.
 
-The run times below were taken with ``make bench`` on commit ebc2f1c, where
-the eleven runs took 47.9 s together. The simulated time of each run is
+The run times below were taken with ``make bench`` on commit 2313b45, where
+the eleven runs took 40.5 s together. The simulated time of each run is
 given as well. The budget of design.json is 40 s a run.
 
 ==============================================  =========  ========
 Run                                             Simulated  Time
 ==============================================  =========  ========
-``test=workload``                               41 us      1.0 s
-``test=sizes``                                  250 us     7.7 s
-``test=random_alloc,seeds=1,38,101,2,102,103``  213 us     5.3 s
-``test=backpressure``                           53 us      0.9 s
-``test=resets,registers``                       187 us     4.9 s
-``test=table,boundary``                         214 us     5.3 s
-``test=underrun``                               104 us     3.1 s
-``test=review``                                 225 us     6.8 s
-``test=strobe_drops``                           108 us     3.3 s
-``test=last_beat``                              98 us      3.0 s
-``test=ppdu_restart``                           219 us     6.6 s
+``test=workload``                               41 us      1.1 s
+``test=sizes``                                  250 us     6.0 s
+``test=random_alloc,seeds=1,38,101,2,102,103``  213 us     4.8 s
+``test=backpressure``                           53 us      1.1 s
+``test=resets,registers``                       187 us     3.8 s
+``test=table,boundary``                         214 us     3.9 s
+``test=underrun``                               159 us     3.7 s
+``test=review``                                 225 us     6.1 s
+``test=strobe_drops``                           108 us     3.0 s
+``test=last_beat``                              98 us      2.7 s
+``test=ppdu_restart``                           219 us     4.3 s
 ==============================================  =========  ========
 
 The workload run gives ``FIGURE symbol_cycles 15925``, against the 20,060
@@ -693,6 +701,9 @@ floorplan_pin_order       damage_layout.py swap-pins: m_axis_tdata[3]   ``make -
 bench_load_during_parse   commit_during_parse.patch: the table takes a  ``make bench BENCH_ONLY=test=table``        ``COPY HOLD FAIL working copy 1 changed while its symbol is parsed``
                           pending commit at once, into the copy of the
                           symbol being parsed
+bench_close_before_write  close_before_write.patch: a closing symbol    ``make bench BENCH_ONLY=test=underrun``     ``LDPC user, strobe 8 edges after the last beat``
+                          is marked written once either its parse or
+                          its tone bus and gathers have drained
 ========================  ============================================  ==========================================  ======================================
 
 The layout faults name their damaged file under ``needs``, because the
@@ -716,6 +727,10 @@ latency_extra_stage       11 cycles at LANES = 2, 9 at 4      12 cycles at LANES
 floorplan_pin_order       FLOORPLAN PASS                      "495 pins planned on 3 edges, 1 out of order"
 bench_load_during_parse   all 11 runs pass                    test=table stops on the assertion after 0.7 s; nine
                                                               other runs fail on beats, and the workload passes
+bench_close_before_write  all 11 runs pass                    test=underrun fails on 10 symbols: strobes 8 to 12
+                                                              edges after the last beat of the LDPC user and 16 to
+                                                              20 after that of the BCC user send the symbol where
+                                                              a zero symbol is due
 ========================  ==================================  ====================================================
 
 The check itself was then run with these entries added to a copy of the
@@ -730,8 +745,8 @@ face a partner whose pins face back across a channel of at most 40 um
 (macro_pairs). By hand on a copy of the placed DEF, the case then failed
 with "FAIL  macro_pairs 14 macros face a partner", and it is the seventh
 fault entry. The faults check runs every entry in the whole sign-off run.
-The seven earlier entries passed in the whole runs of release 1.0.1 (run
-r19), and the eighth has so far run only alone, as below.
+The nine earlier entries passed in the whole runs r24, r26 and r31 (runs
+table), and bench_close_before_write first ran in r32.
 
 The pin order fault holds the floorplan check to the bit order of
 specification section 13.3. CI's floorplan self-test makes the same swap in
@@ -750,6 +765,21 @@ faults 1 of 1 items passed, 966 s" and "the command exited with 2 and
 printed 'COPY HOLD FAIL working copy 1 changed while its symbol is parsed'".
 Most of the time goes to building the bench in the clean and the planted
 copy.
+
+The fault bench_close_before_write changes one operator of the
+parser's drain condition, so that a symbol is marked written when either the
+parse or the tone bus and the gathers have drained. The mark then comes five
+edges early in both cases of the strobes at the written mark. Only the choice
+between the symbol and a zero symbol shows this at the ports, so only a
+strobe between the early and the true mark can catch it, and no case before
+those aimed a strobe at the mark. The fault was planted in a scratch copy of
+the sources, where ``make bench`` gave the result in the table above.
+
+The edge of the BCC case was read off a scratch run of the bench in which
+every strobe of the cases expected the symbol. Strobes up to 20 edges after
+the last beat of the BCC user gave zero symbols and strobes at 21 and 22 sent
+it. The same run gave 13 edges for the LDPC user, as section 8.1 of the
+specification predicts for its four rows in the last beat.
 
 7 Commands
 ==========
