@@ -746,7 +746,7 @@ face a partner whose pins face back across a channel of at most 40 um
 with "FAIL  macro_pairs 14 macros face a partner", and it is the seventh
 fault entry. The faults check runs every entry in the whole sign-off run.
 The nine earlier entries passed in the whole runs r24, r26 and r31 (runs
-table), and bench_close_before_write first ran in r32.
+table), and all ten, bench_close_before_write among them, in r32.
 
 The pin order fault holds the floorplan check to the bit order of
 specification section 13.3. CI's floorplan self-test makes the same swap in
@@ -949,6 +949,11 @@ ECO headroom                                The base's repair keeps the paths fr
 Symbol-control runs                         ERROR[4] is sampled once in each stall, and at most six
                                             strobes are dropped in one hold, so the drop and discard
                                             counts never saturate (record of runs r27 to r31, section 6).
+Written mark                                The strobes at the written mark try one LDPC user (52 tones,
+                                            four rows in the last beat) and one BCC user (26 tones).
+                                            The BCC edge, 21, is read off the design, since the
+                                            specification gives no BCC figure (section 6); the case
+                                            holds the design to it rather than to a specified bound.
 Abstract LEF                                Routed to only in a test top without cells or straps
                                             (run r18); the abstract now obstructs routing layers only.
 ==========================================  ==========================================================

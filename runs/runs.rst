@@ -53,6 +53,7 @@ r28  920b934  2      GDS        81,915  -50.0   -1,102  +10.1    0         0    
 r29  db33826  2      GDS        80,197  +12.2   0       +10.1    0         0        not kept
 r30  20c5814  2      GDS        78,858  +19.8   0       +8.8     0         0        not kept
 r31  190776c  2      GDS        78,858  +19.8   0       +8.8     0         0        12,132
+r32  1e5b88c  2      GDS        78,858  +19.8   0       +8.8     0         0        12,132
 ===  =======  =====  =========  ======  ======  ======  =======  ========  =======  ========
 
 Rows r10 to r15 are the ECO stage's runs on the routed base of r09. Rows
@@ -78,7 +79,9 @@ constraint change, not committed in that form. Rows
 r30 and r31 give sign-off's slack (r30 its slack check alone, r31 the whole
 run of the base revision), with the spare cells counted, and r31's area is
 sign-off's cell area. The ECO revision's figures of r30 and r31 stand in the
-run record.
+run record. Row r32 gives the whole run of the base revision with
+the strobes at the written mark in the bench; every figure of both
+revisions equals r31's.
 
 2 Records
 =========
@@ -124,3 +127,5 @@ that followed.
 * Runs r27 to r31: symbol control mended, the 10 ps clock allowance in the
   constraints, slack kept in the base for the ECO's force, and ``make
   signoff-record`` of both revisions.
+* Run r32: the strobes at the written mark and their planted fault, and
+  ``make signoff-record`` of both revisions.
