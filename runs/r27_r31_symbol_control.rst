@@ -233,5 +233,6 @@ and reports.
   apart, never in the cycle of the take or of the last beat, so neither the
   drop count nor the discard count reaches its saturation at 255.
 * The ECO headroom is judged by the ECO stage's slack on this base alone.
-* No whole sign-off run and no release run was made on commit ebc2f1c or
-  later. CI alone passed on commit bde973d in 1,819 s.
+* No whole sign-off run was made on commit ebc2f1c itself; the next was
+  run r32 (runs/r32_written_mark.rst). No release run was made on this
+  code. CI alone passed on commit bde973d in 1,819 s.

@@ -94,7 +94,30 @@ The mutants check of each revision lists the same two survivors as before, 13 (t
 bcc_credit). The own clock report gives the crossings of r31 again: setup
 +166.3 ps and +19.0 ps at SS, hold +39.1 ps and +18.4 ps at FF on the base.
 
-4 Not checked
+4 CI alone
+==========
+
+``.ci/run`` ran alone on a clean clone of commit 443c363 (this record's
+first commit) with an empty HOME and passed in 2,822 s, 1,022 s over the
+30-minute aim. The last lines of its log:
+
+.. code-block:: text
+
+  2136 s  PASS  slack        36 of 36 items passed, 1424 s
+  2822 s  PASS  exceptions   3 of 3 items passed, 2109 s
+  2822 s  PASS  constrained  19 of 19 items passed, 2109 s
+  2822 s  PASS  sdc          21 of 21 items passed, 2110 s
+
+The constraint, SDC and exception checks of the routed design set CI's
+length. They read the same routed design as on commit bde973d, where they
+took 1,356 s and CI 1,819 s on an earlier machine. In the same CI run the
+function group's mutants check took 794 s, and the base bench check's runs
+took 111 s together under CI's load (40.5 s for ``make bench`` alone on
+commit 2313b45). A first try of this dry run
+with an environment cleared of everything but PATH failed at once, since
+the flow reads FLOW_HOME from the machine's environment; it is not counted.
+
+5 Not checked
 =============
 
 * The strobes at the written mark try one LDPC user and one BCC user. The
@@ -105,3 +128,4 @@ bcc_credit). The own clock report gives the crossings of r31 again: setup
   bench is the base's bench with eco/bench.patch, and its underrun run
   passes in its bench check.
 * No release run (``SIGNOFF_FLAGS=--release``) was made on this code.
+* CI's time was not brought back under its 30-minute aim.
